@@ -1,0 +1,197 @@
+Rincara-CBC design review
+=========================
+
+The plan was read by reviewers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults they could show. A second reading of the plan and the
+requirements added cases S1 to S6, also on paper. Every row gives the failing
+case, its severity, the fix now in the specification, and the test or run that
+covers it. "Open" in the last column means that the covering run has not been
+made yet. The runs table in runs/ shows which runs have been made.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a register at both edges of each tile, a window marker reached
+       tile 5 at cycle 11 instead of 6, and the gather's 5 - k delay left
+       lanes 0 and 5 five slots apart. Latency grew to 40 of 41.
+     - high
+     - One chain register a tile, at the west edge, driving ``chain_out_*``
+       across the tile. The response chain has its one register at the east
+       edge.
+     - Bench runs ``alignment`` (lanes under ``dac_frame``, dither phase of
+       every lane) and ``workload`` (latency figure).
+   * - R2
+     - Response words had no kind or index. A read answer arriving during a
+       window's 36 records became a 37th record, and reads to tiles 5 and 0
+       came back swapped.
+     - high
+     - Response word with data, kind bit and 6-bit tile and channel index.
+       Records written by index. One read outstanding.
+     - Bench run ``reads_during_records``.
+   * - R3
+     - Lanes 3 to 5 had one more gather stage than lanes 0 to 2, so the two
+       groups showed channels c and c + 1 under one frame strobe.
+     - medium
+     - Two top stages for every lane, then 5 - k cycles for the chain.
+     - Bench run ``alignment``.
+   * - R4
+     - In shift mode the tile took its reset from the chain reset register,
+       itself in a chain. The first 0 shifted through it cleared the next
+       tile in mid-shift.
+     - high
+     - In test mode the tile takes its reset from ``test_rst_n``, driven from
+       ``rst_n``.
+     - Scan shift simulation through every chain with patterns that hold 0
+       in the reset registers. Open.
+   * - R5
+     - The response chain cannot stall but feeds a queue the fabric can back
+       up, so the response to read D + 1 was lost. Reads of tiles 6 and 7 got
+       no answer and a broadcast read got six.
+     - high
+     - One read outstanding, forwarded only with room for its answer. The
+       bridge answers absent tiles and broadcast reads with an error, and
+       tiles answer absent registers with the error word.
+     - Bench run ``backpressure``.
+   * - R6
+     - Nothing bounded the command increment. With the range edge at 16,384,
+       a command of 16,000 and an increment of 9,000, one step back gave
+       20,904, and later updates wrapped the command.
+     - medium
+     - Increment saturated to plus or minus 4096, add and range check at 18
+       bits, range at least one cycle wide, command held to 16 bits.
+     - Model self-test and bench run ``range_edges``.
+   * - R7
+     - The window length took effect at the next window and the error shift
+       at once, so going from 2^16 to 2^10 scaled a whole window 64 times too
+       large.
+     - medium
+     - Window settings are shadowed and load together on a marked window
+       end.
+     - Bench run ``shadow_change``.
+   * - R8
+     - A compute reset alone withdrew a word offered on ``cfg_out``, and a
+       fabric reset alone left a readback pushing stale words.
+     - medium
+     - The offered word stays until taken. The fabric reset aborts the
+       readback and the outstanding read in the compute domain. Minimum reset
+       lengths cover the abort.
+     - Bench runs ``reset_compute``, ``reset_fabric`` and ``reset_both``.
+   * - R9
+     - The top reached 52% only by counting the empty strip and a cell area
+       from before the tree and repair. The west part was at 64 to 74%.
+     - high
+     - Top area counted after tree and repair. Utilization measured over the
+       placement region, with the west region about 440 um tall.
+     - Utilization check on each placed top.
+   * - R10
+     - Four SRAMs (1,666.56 um) and a gap for the bridge did not fit the west
+       half, and the bridge's queues did not fit a 108 by 119 um gap.
+     - medium
+     - Two pairs with a gap of at most 100 um holding only the pins and their
+       registers, the bridge below the gap.
+     - Floorplan check of the placed top.
+   * - R11
+     - 12.5 um beside tile 0 gave 52 tracks for about 96 chain and response
+       wires.
+     - medium
+     - 60 um west margin with the top's chain and response registers beside
+       tile 0's pins.
+     - Global route overflow of the top. Open.
+   * - R12
+     - Hold on a short hop between tiles is set by OCV on the unshared clock
+       paths, leaving -0.05 to +0.04 ns at the fast corner.
+     - medium
+     - Each hop crosses the sending tile, each tile's ``scan_out`` leaves
+       through a lockup latch, and the top's hop into tile 0 is repaired at
+       the top. See also S5.
+     - Flat hold timing at fast and slow, and the comparison of the tile's
+       Liberty views with flat timing. Open.
+   * - R13
+     - At 7 channels a tile the capture buffer needs 1,100 words, more than
+       four 256 x 32 SRAMs hold.
+     - medium
+     - The design supports 5 and 6 channels a tile, and is built at 6.
+     - Size decision after the first synthesis, in the specification's
+       Sizing section.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The marker that loads a new error shift also dumps the old window's
+       sum, which the phase loop scales some cycles later. Going from 2^16
+       with shift 16 to 2^10 with shift 10, the old sum was scaled by 10 and
+       a command step of 40 became 2,560 in every channel. A model written
+       from the same sentence made the same mistake.
+     - high
+     - The dump of a window is scaled with the shift that was in use during
+       that window. A shift loaded on its end marker applies to the next dump
+       (Function section of the specification).
+     - Model self-test of this exact change, and bench run
+       ``shadow_change``.
+   * - S2
+     - If the DAC output delay counted from the clock port, 3.73 ns at the
+       slow corner would have to hold the clock's insertion delay as well as
+       clock-to-output, and could not.
+     - none
+     - Not a fault of this design: the port budgets count from the mean
+       clock arrival at the port registers, and the serializer is clocked in
+       step with them, which the integration notes ask of the chip.
+     - The sign-off's clock check, which holds port registers near the mean
+       arrival, and setup on ``dac_*`` at the slow corner. Open.
+   * - S3
+     - The window length lives in the top and the error shift in the tiles,
+       so a change took two packets, and a marker between them gave one
+       window scaled 64 times wrong.
+     - high
+     - A commit request. Shadowed settings load only on the window end that
+       carries the load flag after a commit.
+     - Bench run ``shadow_change``.
+   * - S4
+     - A compute reset alone cleared the compute-side pointer at once. If the
+       fabric side saw the pointer before the reset, it offered a stale word
+       on ``cfg_out``, and by the valid/ready rule that word then had to be
+       taken.
+     - high
+     - Pointers cross through three synchronizer stages and the reset flags
+       through two, so each side sees the other's reset no later than the
+       pointer change it causes, and stops first. Simulation has no
+       metastability, so the stage counts are the guarantee.
+     - Bench run ``reset_compute`` with the response queue emptied and its
+       pointers away from zero, and the crossings check on the netlist.
+   * - S5
+     - A hop between tiles must absorb 0.57 ns of skew and margin at the fast
+       corner and 0.79 ns at the slow one, far more than 600 um of wire, and
+       the channels between tiles carry no placement for repair.
+     - high
+     - The tile's chain and response outputs carry a minimum-delay budget in
+       its constraints, so hold delay is built inside the tile.
+     - Flat hold timing across the tiles at fast and slow. Open.
+   * - S6
+     - Tile 5's lockup latch drove ``scan_out`` directly, launching on the
+       falling edge and missing the 8 ns shift-mode output delay by 1.2 ns or
+       more.
+     - medium
+     - Each chain ends in a rising-edge scan flip-flop of the top in the
+       strip above tile 5, which drives ``scan_out``.
+     - Shift-mode timing of ``scan_out`` after stitching. Not built yet.
