@@ -340,7 +340,9 @@ header alone when it is refused.
      - copied from the request
 
 An errored read has the data word ``0xFFFFFFFF``, the error word, which no
-register can hold. These reads are errored:
+tile register can hold. The bridge sets the error bit itself for the top's
+registers, so a ``WINDOW_COUNT`` that has wrapped to ``0xFFFFFFFF`` still
+reads without error. These reads are errored:
 
 * a read of an absent target (6, 7 and 9 to 14) or a broadcast read (15),
   answered by the bridge;
@@ -348,7 +350,8 @@ register can hold. These reads are errored:
 * a read of an absent tile register, including a channel field of 6, answered
   by the tile with the error word.
 
-An errored readback has no data words. A readback is refused while a capture
+An errored readback has no data words. The target field of a readback is
+not decoded and is copied into the answer. A readback is refused while a capture
 is active (``CAPTURE.active`` = 1), or when ``address + length + 1`` exceeds
 1,024.
 
@@ -400,10 +403,14 @@ Top registers (target 8)
      - index of the first window that used the last commit's settings
 
 A read of a shadowed register returns the written value, which may not be in
-use yet.
+use yet. ``WINDOW_COUNT`` and ``LOAD_WINDOW`` are 32 bits wide. Writing
+``CAPTURE`` with bit 0 clear does nothing.
 
 Tile registers (targets 0 to 5, and 15 for writes)
 --------------------------------------------------
+
+A write keeps only the bits of each field, and a clamp then applies to
+that value (64 written to ``ERROR_SHIFT`` gives 0, 63 gives 40).
 
 The tile address has the channel in bits 6 to 4 (7 for the shared registers)
 and the register in bits 3 to 0. Bits 15 to 7 must be zero, or the register

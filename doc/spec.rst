@@ -221,6 +221,10 @@ run. Channel c is started during window w if run is 1 and
 w - (w0 + 1) >= ``START_WINDOW`` of c. A started channel's amplitude target is
 its ``AMPLITUDE``, and its command is updated at each window end. Otherwise
 the target is 0 and the command is held. Loading run = 0 stops every channel.
+A later commit that loads run = 1 while run is already 1 does not restart the
+count. ``GAIN``, ``AMPLITUDE``, ``START_WINDOW`` and ``RANGE`` are not
+shadowed, and the values in the registers at each window end are the ones
+used.
 
 Packet bridge
 ~~~~~~~~~~~~~
