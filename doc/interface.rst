@@ -529,7 +529,9 @@ Where requests meet
      - the load takes the value written last before the marker reaches the
        register's level
    * - a commit while another is pending
-     - the two are served by one load
+     - the two are served by one load, unless the second reaches the front
+       end in the cycle of the window end that serves the first; it then
+       loads at the next window end
 
 Capture buffer
 --------------

@@ -240,9 +240,11 @@ as a header word followed in the next cycle by the data word (a read sends
 the header alone), handles top registers itself, and answers reads of absent
 targets. It forwards a read only when no other request is outstanding and
 the response queue has room for the header and the data word. After any
-compute-side flush it waits 32 cycles, dropping any read data that arrives,
+compute-side flush it waits 63 cycles, dropping any read data that arrives,
 before it serves the next request, so a late answer from a tile can never be
-taken for a new one.
+taken for a new one. A read answer can wait behind a window's 36 records and
+come back about 55 cycles after its header left the bridge, and a flush lasts
+at least 8 cycles, so 63 cycles cover it.
 
 Capture
 ~~~~~~~
@@ -317,8 +319,35 @@ Sizing
 ------
 
 The requirements estimate 18,000 cells a tile and 12,000 for the top's own
-logic, 120,000 in all. The count at the first synthesis is recorded here
-with its run.
+logic, 120,000 in all. The first synthesis at ``CHANNELS`` = 6 (runs table,
+run 1) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - registers
+     - cell area (um2)
+   * - ``cbc_tile``
+     - 19,885
+     - 2,797
+     - 296,343
+   * - ``cbc_top``, own logic
+     - 4,591
+     - 2,010
+     - 123,000 plus 198,000 of SRAM
+   * - block
+     - 123,901
+     - 18,792
+     -
+
+Six channels a tile comes within 10% of the tile estimate and 3% of the
+block's, and five would give about 17,000 a tile and 104,000 in all, so
+``CHANNELS`` stays 6. The top's own logic is well under its estimate, because
+the capture buffer sits in the SRAMs and the gather is mostly registers, so
+the top's planned size is corrected to about 4,600 cells. Its placement
+region shrinks with it (Floorplan).
 
 Floorplan
 ---------

@@ -3,7 +3,7 @@
 // tile packets go into the chain, top registers are handled here, and a tile read or a readback
 // starts only when the response queue can take its answer. Each side clears its pointers while
 // the other side's reset, seen through a two-stage synchronizer, is active, and the compute side
-// then waits 32 cycles so that a late tile answer is dropped rather than taken for a new one.
+// then waits 63 cycles so that a late tile answer is dropped rather than taken for a new one.
 
 module cbc_bridge (
     input  logic        scan_en,
@@ -175,7 +175,7 @@ module cbc_bridge (
 
     state_t      state;
     logic [31:0] header;
-    logic [4:0]  quiet;
+    logic [5:0]  quiet;
 
     wire [3:0] target = header[29:26];
     wire       to_tile = target <= 4'd5;
@@ -217,7 +217,7 @@ module cbc_bridge (
         else if (compute_flush)
             quiet <= '1;
         else if (quiet != '0)
-            quiet <= quiet - 5'd1;
+            quiet <= quiet - 6'd1;
 
     // A write's data word stays in the queue until it is forwarded, so WRITE_DATA finishes
     // even when a flush starts in that cycle and the tile never sees a header alone.
