@@ -1,0 +1,42 @@
+# Rincara-CBC: every result is rebuilt from the checkout into build/
+
+include tools/tools.mk
+include flow/tile.mk
+include flow/top.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff
+
+.DEFAULT_GOAL := all
+.PHONY: all model-test cases cases-check function early checks ci signoff clean
+
+all: tile-place top-place
+
+# Reference model and the scenarios it writes
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
+# Sign-off groups that need only the sources
+function:
+	$(SIGNOFF) run signoff/cbc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_top
+	$(SIGNOFF) run signoff/cbc_tile.toml --only lock,design --out $(SIGNOFF_OUT)/function_tile
+
+# Constraints and taps of both levels before routing
+early: tile-place top-synth
+	$(SIGNOFF) run signoff/cbc_tile.toml --early $(TILE_BUILD)/placed.def --out $(SIGNOFF_OUT)/early_tile
+	$(SIGNOFF) run signoff/cbc_top.toml --early $(TOP_SYNTH_BUILD)/cbc_top.synth.v --out $(SIGNOFF_OUT)/early_top
+
+# Floorplan and scan targets of the placed tile
+checks: tile-check
+
+ci: model-test cases-check function tile-place checks tile-equiv early
+
+clean:
+	rm -rf build/*

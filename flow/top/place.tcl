@@ -1,0 +1,67 @@
+# cbc_top placement
+
+set_thread_count 4
+set results $::env(TOP_RESULTS)
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $results/pdn.odb
+
+# Both modes at one corner
+# The constraints pick their mode from SIGNOFF_MODE, as at sign-off.
+foreach mode {func shift} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc -mode $mode $::env(TOP_SDC)
+  define_scene ${mode}_$corner -mode $mode -liberty [dict get $scene_liberty $mode]
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+
+# Cells for repair
+# Flip-flops, latches and clock gates come only from synthesis and the scan
+# swap, never from repair.
+set_dont_use {
+  sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_dlhq_1
+  sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_lgcp_1
+  sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
+}
+
+# Global placement
+# Cells take about a third of the free rows, so a moderate target density
+# keeps each unit together instead of spreading it over the whole region.
+global_placement -timing_driven -routability_driven -density 0.55
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supply pins of the buffers that placement and repair added
+global_connect
+
+write_db $results/placed.odb
+write_def $results/placed.def
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+file mkdir $results/reports
+foreach mode {func shift} {
+  set scene ${mode}_$corner
+  set worst [get_property [lindex [find_timing_paths -path_delay max -scenes $scene -sort_by_slack] 0] slack]
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -scenes $scene -slack_max 0.0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $scene -sort_by_slack] 0] slack]
+  puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $scene $worst $total $hold]
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -format end \
+    > $results/reports/place_${mode}_ends.rpt
+  report_checks -path_delay max -scenes $scene -fields {slew cap fanout} -digits 3 \
+    > $results/reports/place_${mode}_paths.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/place_electrical.rpt
