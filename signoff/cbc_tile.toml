@@ -1,0 +1,41 @@
+include = "signoff/cbc_tile.limits.toml"
+design = "signoff/designs/cbc_tile.json"
+
+[files]
+synth = "build/tile/cbc_tile.synth.v"
+def = "build/tile/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cbc_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cbc_tile.sdc"]
+
+# Drivers and loads of every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+# A hop between tiles: the receiver takes the data 4.2 ns after the clock
+[[timing.port]]
+name = ["chain_in_*", "rsp_in_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.2]
+
+# The sender drives 600 um of wire and leaves 3.5 ns of the period outside
+[[timing.port]]
+name = ["chain_out_*", "rsp_out_*", "dac_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
