@@ -286,15 +286,16 @@ The sample path, in registers from the ADC port (sample a of a pair):
    * - top chain register, then tile 0 to tile k
      - 1 + 1 + k
      - e + 5 + k
-   * - sample copy beside each channel, two-stage multiply, accumulate
-     - 4
-     - e + 9 + k
+   * - sample copy beside each channel, registered sine index, two-stage
+       multiply, accumulate
+     - 5
+     - e + 10 + k
    * - dump
      - 1
-     - e + 10 + k
+     - e + 11 + k
    * - phase loop, six channels through four stages
      - 9
-     - e + 19 + k
+     - e + 20 + k
    * - wait for the channel's slot, worst case
      - 6
      -
@@ -310,9 +311,11 @@ For the dither phase the slot start is the tile's chain register stage, so a
 word registered at the DAC output at edge u carries the phase of the sample
 that arrived at edge u - 19 (5 + k to the tile, 6 in the slot, 3 + 5 - k in
 the gather). For the command, tile 5 is the latest: its last channel's
-command is written about 24 cycles after the window's last sample arrived,
+command is written about 25 cycles after the window's last sample arrived,
 waits at most 5 more for its add stage, and reaches the DAC output 5 cycles
-after that, about 35 cycles in all against the bound of 41. The bench
+after that, about 36 cycles in all against the bound of 41. The sine index
+register was added after the first placement, where the offset add and the
+table in one cycle left 0.12 ns at the slow corner. The bench
 measures the figure.
 
 Sizing

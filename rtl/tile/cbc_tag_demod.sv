@@ -42,6 +42,7 @@ module cbc_tag_demod (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0] demod_phase;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  demod_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,6 +55,28 @@ module cbc_tag_demod (
   assign slot_phase = phase[23:16];
   assign demod_phase = phase + offset;
 
+  // Demodulation phase
+  // The offset add and the sine table did not fit one cycle together at the
+  // slow corner, so the table index is registered and the sample copy waits
+  // a cycle beside it.
+  logic [15:0] align_sample;
+  logic        align_valid;
+  logic        align_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      demod_index <= '0;
+      align_sample <= '0;
+      align_valid <= 1'b0;
+      align_end <= 1'b0;
+    end else begin
+      demod_index <= demod_phase[23:16];
+      align_sample <= copy_sample;
+      align_valid <= copy_valid;
+      align_end <= copy_end;
+    end
+  end
+
   // Sine lookup, beside the sample copy
   logic [10:0] magnitude;
   logic        negative;
@@ -61,7 +84,7 @@ module cbc_tag_demod (
   logic        sine_negative;
 
   cbc_sine_table u_sine (
-    .phase     (demod_phase[23:16]),
+    .phase     (demod_index),
     .magnitude (magnitude),
     .negative  (negative)
   );
@@ -88,7 +111,7 @@ module cbc_tag_demod (
   logic signed [6:0]  low_magnitude;
   logic signed [5:0]  high_magnitude;
 
-  assign signed_sample = copy_sample;
+  assign signed_sample = align_sample;
   assign low_magnitude = {1'b0, sine_magnitude[5:0]};
   assign high_magnitude = {1'b0, sine_magnitude[10:6]};
 
@@ -102,8 +125,8 @@ module cbc_tag_demod (
     end else begin
       low_product <= 22'(signed_sample) * 22'(low_magnitude);
       high_product <= 21'(signed_sample) * 21'(high_magnitude);
-      low_valid <= copy_valid;
-      low_end <= copy_end;
+      low_valid <= align_valid;
+      low_end <= align_end;
       low_negative <= sine_negative;
     end
   end
