@@ -397,7 +397,7 @@ Clock tree
 ``clk`` enters at the inner corner of the L, about 1.55 mm from tile 0 and
 from tile 5. One branch feeds the top region and tiles 0 to 2, the other runs
 through the strip to tiles 3 to 5. The tile's own tree takes 1.4 to 1.9 ns
-from its north ``clk`` pin to its flip-flops. The top delivers the six tile
+at the slow corner from its north ``clk`` pin to its flip-flops. The top delivers the six tile
 pins at matched latency, earlier than its own flip-flops by the tile's
 latency, so every flip-flop of the block sees the clock within 0.8 ns of the
 others and within 4.6 ns of the port.
