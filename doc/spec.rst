@@ -116,8 +116,8 @@ Front end
 The ADC gives two 14-bit offset-binary samples and a valid every other cycle,
 since its pads run at 70 MHz a sample. The front end sends sample a in the
 cycle after capture and sample b one cycle later, so the chain carries one
-sample a cycle. A pair that arrives in the cycle right after another is lost
-and sets ``STATUS`` bit 1.
+sample a cycle. A pair that arrives in the cycle right after an accepted pair
+is lost and sets ``STATUS`` bit 1. A pair after a lost one is accepted.
 
 Each sample is converted and cleaned of DC:
 
@@ -224,7 +224,10 @@ the target is 0 and the command is held. Loading run = 0 stops every channel.
 A later commit that loads run = 1 while run is already 1 does not restart the
 count. ``GAIN``, ``AMPLITUDE``, ``START_WINDOW`` and ``RANGE`` are not
 shadowed, and the values in the registers at each window end are the ones
-used.
+used for that window's update. A channel's amplitude target follows its
+started state from the cycle after the window-end marker reaches the tile's
+chain register, and a write to ``START_WINDOW`` or ``AMPLITUDE`` changes the
+target from the cycle after it reaches the tile.
 
 Packet bridge
 ~~~~~~~~~~~~~

@@ -1,0 +1,2 @@
+tb/cbc_tb_pkg.sv
+tb/cbc_tb.sv
