@@ -1,4 +1,4 @@
-# cbc_tile synthesis, floorplan and placement, and the top's synthesis
+# cbc_tile from synthesis to GDS and views, and the top's synthesis
 
 include tools/tools.mk
 
@@ -28,7 +28,9 @@ define tile_stage
 		> $(TILE_BUILD)/$1.log 2>&1 || { tail -n 40 $(TILE_BUILD)/$1.log; exit 1; }
 endef
 
-.PHONY: FORCE tile-synth tile-equiv tile-floorplan tile-place tile-check top-synth
+.PHONY: FORCE tile-synth tile-equiv tile-floorplan tile-place tile-check tile-stitch tile-cts \
+	tile-route tile-gds tile-views tile-final tile-equiv-final tile-signoff tile-signoff-timing \
+	top-synth
 FORCE:
 
 # Synthesis
@@ -53,6 +55,17 @@ $(TILE_BUILD)/equiv/passed: $(TILE_BUILD)/equiv.sha
 
 tile-equiv: $(TILE_BUILD)/equiv/passed
 
+# The same for the routed netlist
+$(TILE_BUILD)/equiv_final.sha: $(TILE_BUILD)/final.v FORCE
+	$(call tile_stamp,$@,$(TILE_BUILD)/final.v $(TILE_RTL) tools/equiv_tile.sh,$(EQUIV_VERSION))
+
+$(TILE_BUILD)/equiv_final/passed: $(TILE_BUILD)/equiv_final.sha
+	$(EQUIV_TILE) $(TILE_BUILD)/final.v $(TILE_BUILD)/equiv_final $(TILE_RTL) \
+		> $(TILE_BUILD)/equiv_final.log 2>&1 || { tail -n 20 $(TILE_BUILD)/equiv_final.log; exit 1; }
+	touch $@
+
+tile-equiv-final: $(TILE_BUILD)/equiv_final/passed
+
 # Floorplan, scan flip-flops and power grid
 $(TILE_BUILD)/floorplan.sha: $(TILE_NETLIST) FORCE
 	$(call tile_stamp,$@,$(TILE_NETLIST) flow/tile/floorplan.tcl,$(PNR_VERSION))
@@ -74,24 +87,107 @@ $(TILE_BUILD)/pdn.odb: $(TILE_BUILD)/pdn.sha
 
 tile-floorplan: $(TILE_BUILD)/pdn.odb
 
-# Placement
+# Global placement
 $(TILE_BUILD)/place.sha: $(TILE_BUILD)/pdn.odb FORCE
 	$(call tile_stamp,$@,$(TILE_BUILD)/pdn.sha flow/tile/place.tcl $(TILE_SDC),$(PNR_VERSION))
 
 $(TILE_BUILD)/placed.odb $(TILE_BUILD)/placed.def &: $(TILE_BUILD)/place.sha
 	$(call tile_stage,place)
 
-# The router's database is not readable by OpenROAD, so the picture is
-# drawn from the DEF.
-$(TILE_BUILD)/picture.sha: $(TILE_BUILD)/placed.def FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/placed.def flow/tile/picture.tcl,)
+# Pictures
+# The router's database is not readable by OpenROAD, so each picture is
+# drawn from a DEF.
+$(TILE_BUILD)/picture_%.sha: $(TILE_BUILD)/%.def FORCE
+	$(call tile_stamp,$@,$(TILE_BUILD)/$*.def flow/tile/picture.tcl,)
 
-$(TILE_BUILD)/placed.png: $(TILE_BUILD)/picture.sha
-	QT_QPA_PLATFORM=offscreen TILE_BUILD=$(TILE_BUILD) openroad -exit -no_init \
-		-threads $(THREADS) flow/tile/picture.tcl > $(TILE_BUILD)/picture.log 2>&1 \
-		|| { tail -n 20 $(TILE_BUILD)/picture.log; exit 1; }
+$(TILE_BUILD)/%.png: $(TILE_BUILD)/picture_%.sha
+	QT_QPA_PLATFORM=offscreen TILE_BUILD=$(TILE_BUILD) TILE_PICTURE=$* openroad -exit -no_init \
+		-threads $(THREADS) flow/tile/picture.tcl > $(TILE_BUILD)/picture_$*.log 2>&1 \
+		|| { tail -n 20 $(TILE_BUILD)/picture_$*.log; exit 1; }
+
+.PRECIOUS: $(TILE_BUILD)/picture_%.sha $(TILE_BUILD)/views_%.sha
 
 tile-place: $(TILE_BUILD)/placed.def $(TILE_BUILD)/placed.png
+
+# Stages after global placement
+# Each reads the database of the stage before. The timing stages share
+# flow/tile/timing.tcl, and from the clock tree on the constraints source
+# the sign-off's port budget helper, so both count into their stamps.
+TILE_TIMING := flow/tile/timing.tcl $(TILE_SDC)
+TILE_BUDGETS := $(wildcard /opt/signoff/sdc.tcl)
+
+$(TILE_BUILD)/stitch.sha: $(TILE_BUILD)/placed.odb FORCE
+	$(call tile_stamp,$@,$(TILE_BUILD)/place.sha flow/tile/stitch.tcl,$(PNR_VERSION))
+
+$(TILE_BUILD)/stitched.odb $(TILE_BUILD)/scan_chains.txt &: $(TILE_BUILD)/stitch.sha
+	$(call tile_stage,stitch)
+
+$(TILE_BUILD)/detail.sha: $(TILE_BUILD)/stitched.odb FORCE
+	$(call tile_stamp,$@,$(TILE_BUILD)/stitch.sha flow/tile/detail.tcl $(TILE_TIMING),$(PNR_VERSION))
+
+$(TILE_BUILD)/detailed.odb: $(TILE_BUILD)/detail.sha
+	$(call tile_stage,detail)
+
+tile-stitch: $(TILE_BUILD)/detailed.odb $(TILE_BUILD)/scan_chains.txt
+
+$(TILE_BUILD)/cts.sha: $(TILE_BUILD)/detailed.odb FORCE
+	$(call tile_stamp,$@,$(TILE_BUILD)/detail.sha flow/tile/cts.tcl $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION))
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.sha
+	$(call tile_stage,cts)
+
+tile-cts: $(TILE_BUILD)/cts.odb
+
+$(TILE_BUILD)/route.sha: $(TILE_BUILD)/cts.odb FORCE
+	$(call tile_stamp,$@,$(TILE_BUILD)/cts.sha flow/tile/route.tcl $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION))
+
+$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v &: $(TILE_BUILD)/route.sha
+	$(call tile_stage,route)
+
+tile-route: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.png
+
+# GDS, merged with the kit's cell layouts in KLayout
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(TILE_BUILD)/gds.sha: $(TILE_BUILD)/final.def FORCE
+	$(call tile_stamp,$@,$(TILE_BUILD)/route.sha flow/tile/gds.py,$(shell $(KLAYOUT_PYTHON) -c \
+		'import klayout.db; print(klayout.db.__version__)' 2>/dev/null))
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.sha
+	TILE_BUILD=$(TILE_BUILD) $(KLAYOUT_PYTHON) flow/tile/gds.py > $(TILE_BUILD)/gds.log 2>&1 \
+		|| { tail -n 20 $(TILE_BUILD)/gds.log; exit 1; }
+
+tile-gds: $(TILE_BUILD)/final.gds
+
+# Views for the top: the LEF abstract, and Liberty of each corner written
+# in a session that has only that corner loaded
+TILE_CORNERS := slow typ fast
+
+$(TILE_BUILD)/abstract.sha: $(TILE_BUILD)/final.odb FORCE
+	$(call tile_stamp,$@,$(TILE_BUILD)/route.sha flow/tile/abstract.tcl,$(PNR_VERSION))
+
+$(TILE_BUILD)/cbc_tile.lef: $(TILE_BUILD)/abstract.sha
+	$(call tile_stage,abstract)
+
+$(TILE_BUILD)/views_%.sha: $(TILE_BUILD)/final.odb FORCE
+	$(call tile_stamp,$@,$(TILE_BUILD)/route.sha flow/tile/views.tcl $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION) $*)
+
+$(TILE_BUILD)/cbc_tile_%.lib: $(TILE_BUILD)/views_%.sha
+	TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$* $(PNR_RUN) flow/tile/views.tcl \
+		> $(TILE_BUILD)/views_$*.log 2>&1 || { tail -n 40 $(TILE_BUILD)/views_$*.log; exit 1; }
+
+tile-views: $(TILE_BUILD)/cbc_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/cbc_tile_$(corner).lib)
+
+tile-final: tile-route tile-gds tile-views
+
+# Sign-off of the tile, whole or its timing alone between layouts
+SIGNOFF ?= signoff
+
+tile-signoff: tile-final
+	$(SIGNOFF) run signoff/cbc_tile.toml --out build/signoff/tile_full
+
+tile-signoff-timing: tile-route
+	$(SIGNOFF) run signoff/cbc_tile.toml --only slack,electrical,clocks --out build/signoff/tile_timing
 
 tile-check: $(TILE_BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/placed.def --flow flow/tile

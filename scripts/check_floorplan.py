@@ -9,6 +9,11 @@ from pathlib import Path
 
 UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 2.0
+
+# The clock tree and hold repair add about 3 to 5 points after placement, so
+# a placed tile is held to a lower band than a routed one.
+PLACED_UTILIZATION = 54.5
+PLACED_TOLERANCE = 2.5
 PIN_BAND_UM = 150.0
 TOP_SIGNAL_LAYER = "Metal4"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -91,6 +96,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default="build/tile/placed.def")
     parser.add_argument("--flow", default="flow/tile")
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed")
     parser.add_argument("--kit", default=os.path.join(
         os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell"))
     args = parser.parse_args()
@@ -125,9 +131,11 @@ def main():
     cells = sum(sizes.get(master, 0.0) for _, master in components
                 if not PHYSICAL_ONLY.search(master))
     utilization = 100.0 * cells / core if core else 0.0
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    target, tolerance = ((PLACED_UTILIZATION, PLACED_TOLERANCE) if args.stage == "placed"
+                         else (UTILIZATION, UTILIZATION_TOLERANCE))
+    check(abs(utilization - target) <= tolerance,
           f"utilization {utilization:.1f}% of the core ({cells:.0f} / {core:.0f} um2), "
-          f"{UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
+          f"{target:.1f} +/- {tolerance:.1f} when {args.stage}")
 
     # Pin sides
     def side(name):

@@ -3,7 +3,24 @@ design = "signoff/designs/cbc_tile.json"
 
 [files]
 synth = "build/tile/cbc_tile.synth.v"
-def = "build/tile/placed.def"
+def = "build/tile/final.def"
+gds = "build/tile/final.gds"
+
+# Scan is stitched in the layout: the RTL ties scan_out low and leaves scan_in
+# unread. With scan_en low every scan_out is 0 again, as in the RTL.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains and their lockup latches are stitched after placement"
+
+# One lockup latch ends each chain, transparent while clk is low, so that
+# scan_out changes on the falling edge and the next tile's first scan
+# flip-flop has half a cycle of hold in shift mode.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1", "scan_lockup_2", "scan_lockup_3"]
+reason = "lockup latches at the ends of the four scan chains"
 
 [[mode]]
 name = "func"

@@ -30,11 +30,12 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Scan flip-flops, the clock tree and repair add about 17% to the
-# synthesized area, and that total fills 58% of the core. The die is twice
+# Scan flip-flops, the clock tree, hold buffers and repair add about 23% to
+# the synthesized area (run 3 grew 23.1% from synthesis to the routed tile),
+# and that total fills 58% of the core. The die is twice
 # as tall as wide, and its width is a multiple of 3.36 um so that both
 # edges fall on the 0.48 um and 0.42 um track grids.
-set core_area [expr {$cell_area * 1.17 / 0.58}]
+set core_area [expr {$cell_area * 1.23 / 0.58}]
 set margin_x 9.60
 set margin_y 7.56
 

@@ -36,13 +36,11 @@ if {[catch {global_placement -timing_driven -density $density} message]} {
 }
 
 # Port buffers and electrical repair
+# The cells stay where global placement left them. Legalizing waits until
+# the scan chains are stitched.
 estimate_parasitics -placement
 buffer_ports
 repair_design
-
-# Detailed placement
-detailed_placement
-check_placement -verbose
 
 write_db $build/placed.odb
 write_def $build/placed.def
