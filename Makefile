@@ -36,7 +36,11 @@ early: tile-place top-synth
 # Floorplan and scan targets of the placed tile
 checks: tile-check
 
-ci: model-test cases-check function tile-place checks tile-equiv early
+CI_STEPS := model-test cases-check function tile-place checks tile-equiv early
+
+# Make stops at the first failing step, so reaching the end means all passed.
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf build/*
