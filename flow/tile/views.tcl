@@ -8,17 +8,19 @@ set scene_corners [list $corner]
 source flow/tile/timing.tcl
 read_db $build/final.odb
 
-# Functional constraints without the port drivers
+# Constraints without the port drivers and the test-mode case analysis
 # The driver on clk would count into every arc of the view, and the top
-# gives its own drivers anyway.
+# gives its own drivers anyway. The view serves both modes at the top, so
+# scan_en and test_mode are left free: with scan_en held at 0 the view had no
+# arc to scan_out, and the top's scan hops between tiles were untimed.
 set source [open constraints/cbc_tile.sdc]
 set text [read $source]
 close $source
 set constraints $build/views_$corner.sdc
 set copy [open $constraints w]
-puts $copy "# constraints/cbc_tile.sdc without set_driving_cell, written by flow/tile/views.tcl"
+puts $copy "# constraints/cbc_tile.sdc without set_driving_cell and set_case_analysis, written by flow/tile/views.tcl"
 foreach line [split $text "\n"] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
+    if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
         puts $copy $line
     }
 }
