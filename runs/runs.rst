@@ -50,7 +50,17 @@ repair to come. Area is standard-cell area in um2.
      - 0
      - not routed
      - 357,629
+   * - 3
+     - tile
+     - ``4c8b8e4``
+     - signed off (SIGNOFF PASS)
+     - +0.384
+     - 0
+     - +0.034 (fast, after repair)
+     - 0
+     - 0
+     - 375,194
 
 Each run that decided something has a record beside this table, under its
-run number: "Run 1: first placement of both levels" and "Run 2: registered
-sine index in the demodulator".
+run number: "Run 1: first placement of both levels", "Run 2: registered
+sine index in the demodulator" and "Run 3: the tile routed and signed off".

@@ -1,0 +1,16 @@
+name,figure,value
+cbc_tile,bench_samples_per_cycle,1
+cbc_tile,bench_update_latency_cycles,35
+cbc_tile,cell_area_um2,375194
+cbc_tile,core_area_um2,643773
+cbc_tile,die_area_um2,675773
+cbc_tile,excepted_endpoints,5924
+cbc_tile,exceptions,6
+cbc_tile,hold_slack_ns,0.034202
+cbc_tile,max_delays_ns,7.142
+cbc_tile,period_ns,7.142
+cbc_tile,power_mw,22.4314
+cbc_tile,setup_slack_ns,0.384189
+cbc_tile,synth_cells,20112
+cbc_tile,timed_endpoints,17979
+cbc_tile,wire_length_um,993224
