@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
+include flow/checks.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -32,6 +33,16 @@ function:
 early: tile-place top-synth
 	$(SIGNOFF) run signoff/cbc_tile.toml --early $(TILE_BUILD)/placed.def --out $(SIGNOFF_OUT)/early_tile
 	$(SIGNOFF) run signoff/cbc_top.toml --early $(TOP_SYNTH_BUILD)/cbc_top.synth.v --out $(SIGNOFF_OUT)/early_top
+
+# Every level from the checkout to GDS, the sign-off command on each, and
+# the project's own checks. Every step runs, and the first failure does not
+# hide the others.
+signoff: tile-final top-final
+	@status=0; \
+	$(SIGNOFF) run signoff/cbc_tile.toml --out $(SIGNOFF_OUT)/tile_full || status=1; \
+	$(SIGNOFF) run signoff/cbc_top.toml --out $(SIGNOFF_OUT)/top_full || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
 
 # Floorplan and scan targets of the placed tile
 checks: tile-check
