@@ -26,7 +26,7 @@ cases-check: cases
 
 # Sign-off groups that need only the sources
 function:
-	$(SIGNOFF) run signoff/cbc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_top
+	$(SIGNOFF) run signoff/cbc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top
 	$(SIGNOFF) run signoff/cbc_tile.toml --only lock,design --out $(SIGNOFF_OUT)/function_tile
 
 # Constraints and taps of both levels before routing

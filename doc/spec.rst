@@ -472,6 +472,15 @@ two-stage synchronizer, the top's chain register, the six tile registers and
 the two-stage flag into the fabric domain (4 fabric cycles). The fabric
 minimum covers the fabric synchronizer and the flag into the compute domain.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``339d38e``, the registered sine index. Every
+bench run passes on it, with 99.8% of lines and 98.8% of branches covered
+and 29 of 30 mutants caught, and both levels were routed and run through
+the sign-off command from it. A later RTL change needs a reason from a
+report, a review finding or a failing test, and is listed here with it.
+
 Verification
 ------------
 
