@@ -1,14 +1,34 @@
-# cbc_top: tile abstract, floorplan, scan flip-flops, power grid and placement
+# cbc_top: floorplan, scan, placement, clock tree, routing and GDS
 
 include tools/tools.mk
 
 TOP_RESULTS := build/top
 TOP_NETLIST ?= build/synth_top/cbc_top.synth.v
 TOP_SDC ?= constraints/cbc_top.sdc
-TILE_PLACED_DEF ?= build/tile/placed.def
+TILE_RESULTS ?= build/tile
 TILE_SDC ?= constraints/cbc_tile.sdc
-TILE_LEF ?= $(TOP_RESULTS)/cbc_tile.lef
 TILE_CORNERS ?= slow typ fast
+TOP_CORNERS ?= slow fast
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_GDS = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+CELL_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+# Tile views
+# Once the tile is routed, its own LEF, Liberty and GDS are used. The
+# tile's Liberty of a corner serves both modes, since the tile writes one
+# view a corner. Until then the abstract and views come from the placed
+# tile, and the GDS merge has no tile to take.
+TILE_FINAL_FILES := $(addprefix $(TILE_RESULTS)/,final.def final.gds cbc_tile.lef \
+	$(foreach corner,$(TILE_CORNERS),cbc_tile_$(corner).lib))
+TILE_FINAL := $(if $(filter-out $(wildcard $(TILE_FINAL_FILES)),$(TILE_FINAL_FILES)),,yes)
+ifneq ($(TILE_FINAL),)
+TILE_LEF := $(TILE_RESULTS)/cbc_tile.lef
+TILE_GDS := $(TILE_RESULTS)/final.gds
+else
+TILE_LEF := $(TOP_RESULTS)/cbc_tile.lef
+TILE_GDS :=
+endif
+TILE_PLACED_DEF ?= $(TILE_RESULTS)/placed.def
 
 TOP_ENV = TOP_RESULTS=$(TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	TILE_LEF=$(TILE_LEF) TILE_DEF=$(TILE_PLACED_DEF) TILE_SDC=$(TILE_SDC)
@@ -29,10 +49,24 @@ define top_stage
 		|| { tail -n 40 $(TOP_RESULTS)/$2.log; exit 1; }
 endef
 
-.PHONY: FORCE top-abstract top-floorplan top-place top-check
+.PHONY: FORCE top-abstract top-floorplan top-place top-cts top-route top-gds top-check top-tm2
 FORCE:
 
-# Tile abstract and timing views, one mode and corner a session
+TILE_VIEWS := $(foreach corner,$(TILE_CORNERS),$(foreach mode,func shift,$(TOP_RESULTS)/cbc_tile_$(mode)_$(corner).lib))
+
+ifneq ($(TILE_FINAL),)
+# Views of the routed tile, copied only when their content changes
+$(TOP_RESULTS)/cbc_tile_func_%.lib: $(TILE_RESULTS)/cbc_tile_%.lib FORCE
+	@mkdir -p $(TOP_RESULTS)
+	@cmp -s $< $@ || cp $< $@
+
+$(TOP_RESULTS)/cbc_tile_shift_%.lib: $(TILE_RESULTS)/cbc_tile_%.lib FORCE
+	@mkdir -p $(TOP_RESULTS)
+	@cmp -s $< $@ || cp $< $@
+
+top-abstract: $(TILE_VIEWS)
+else
+# Tile abstract and timing views of the placed tile, one mode and corner a session
 $(TOP_RESULTS)/abstract.sha: $(TILE_PLACED_DEF) FORCE
 	$(call top_stamp,$@,$(TILE_PLACED_DEF) flow/top/abstract.tcl,$(PNR_VERSION))
 
@@ -48,9 +82,8 @@ $(TOP_RESULTS)/cbc_tile_func_%.lib: $(TOP_RESULTS)/views.sha
 $(TOP_RESULTS)/cbc_tile_shift_%.lib: $(TOP_RESULTS)/views.sha
 	$(call top_stage,timing_view,timing_view_shift_$*,MODE=shift CORNER=$*)
 
-TILE_VIEWS := $(foreach corner,$(TILE_CORNERS),$(foreach mode,func shift,$(TOP_RESULTS)/cbc_tile_$(mode)_$(corner).lib))
-
 top-abstract: $(TILE_LEF) $(TILE_VIEWS)
+endif
 
 # Floorplan, scan flip-flops and power grid
 $(TOP_RESULTS)/floorplan.sha: $(TOP_NETLIST) $(TILE_LEF) FORCE
@@ -73,12 +106,19 @@ $(TOP_RESULTS)/pdn.odb: $(TOP_RESULTS)/pdn.sha
 
 top-floorplan: $(TOP_RESULTS)/pdn.odb
 
-# Placement, timed with the tile's views where they exist
+# Placement, timed with the tile's views
 $(TOP_RESULTS)/place.sha: $(TOP_RESULTS)/pdn.odb $(TILE_VIEWS) FORCE
 	$(call top_stamp,$@,$(TOP_RESULTS)/pdn.sha $(TILE_VIEWS) $(TOP_SDC) flow/top/place.tcl,$(PNR_VERSION))
 
 $(TOP_RESULTS)/placed.odb $(TOP_RESULTS)/placed.def &: $(TOP_RESULTS)/place.sha
 	$(call top_stage,place,place)
+
+# Scan chains stitched by location
+$(TOP_RESULTS)/stitch.sha: $(TOP_RESULTS)/placed.odb FORCE
+	$(call top_stamp,$@,$(TOP_RESULTS)/place.sha flow/top/stitch.tcl,$(PNR_VERSION))
+
+$(TOP_RESULTS)/stitched.odb $(TOP_RESULTS)/scan_chains.txt &: $(TOP_RESULTS)/stitch.sha
+	$(call top_stage,stitch,stitch)
 
 # The router's database is not readable by OpenROAD, so the picture is
 # drawn from the DEF.
@@ -90,7 +130,58 @@ $(TOP_RESULTS)/placed.png: $(TOP_RESULTS)/picture.sha
 		PICTURE_PNG=$@ openroad -exit -no_init -threads $(THREADS) flow/top/picture.tcl \
 		> $(TOP_RESULTS)/picture.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/picture.log; exit 1; }
 
-top-place: $(TOP_RESULTS)/placed.def $(TOP_RESULTS)/placed.png
+top-place: $(TOP_RESULTS)/stitched.odb $(TOP_RESULTS)/placed.png
 
+# Clock trees and repair at both corners
+$(TOP_RESULTS)/cts.sha: $(TOP_RESULTS)/stitched.odb FORCE
+	$(call top_stamp,$@,$(TOP_RESULTS)/stitch.sha flow/top/cts.tcl flow/top/reports.tcl,$(PNR_VERSION) $(TOP_CORNERS))
+
+$(TOP_RESULTS)/cts.odb: $(TOP_RESULTS)/cts.sha
+	$(call top_stage,cts,cts,CORNERS="$(TOP_CORNERS)")
+
+top-cts: $(TOP_RESULTS)/cts.odb
+
+# Global and detailed route, fill and the final database
+$(TOP_RESULTS)/global.sha: $(TOP_RESULTS)/cts.odb FORCE
+	$(call top_stamp,$@,$(TOP_RESULTS)/cts.sha flow/top/route_global.tcl flow/top/reports.tcl,$(PNR_VERSION))
+
+$(TOP_RESULTS)/global.odb: $(TOP_RESULTS)/global.sha
+	$(call top_stage,route_global,route_global,CORNERS="$(TOP_CORNERS)")
+
+$(TOP_RESULTS)/detail.sha: $(TOP_RESULTS)/global.odb FORCE
+	$(call top_stamp,$@,$(TOP_RESULTS)/global.sha flow/top/route_detail.tcl,$(PNR_VERSION))
+
+$(TOP_RESULTS)/routed.odb: $(TOP_RESULTS)/detail.sha
+	$(call top_stage,route_detail,route_detail,CORNERS="$(TOP_CORNERS)")
+
+$(TOP_RESULTS)/final.sha: $(TOP_RESULTS)/routed.odb FORCE
+	$(call top_stamp,$@,$(TOP_RESULTS)/detail.sha flow/top/finish.tcl flow/top/reports.tcl,$(PNR_VERSION))
+
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: $(TOP_RESULTS)/final.sha
+	$(call top_stage,finish,finish,CORNERS="$(TOP_CORNERS)")
+
+$(TOP_RESULTS)/routed.png: $(TOP_RESULTS)/final.def
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PICTURE_DEF=$(TOP_RESULTS)/final.def \
+		PICTURE_PNG=$@ openroad -exit -no_init -threads $(THREADS) flow/top/picture.tcl \
+		> $(TOP_RESULTS)/picture_routed.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/picture_routed.log; exit 1; }
+
+top-route: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/routed.png
+
+# GDS: the routed DEF with the kit's cells, the SRAM and the routed tile
+$(TOP_RESULTS)/gds.sha: $(TOP_RESULTS)/final.def FORCE
+	$(call top_stamp,$@,$(TOP_RESULTS)/final.def $(TILE_LEF) $(TILE_GDS) flow/top/gds.py,$(shell klayout -v))
+
+$(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/gds.sha
+	@test -n "$(TILE_GDS)" || { echo "no routed tile: $(TILE_RESULTS)/final.def is missing"; exit 1; }
+	klayout -zz -r flow/top/gds.py -rd def_file=$(TOP_RESULTS)/final.def -rd out_file=$@ \
+		-rd block_lefs="$(TILE_LEF)" -rd cell_gds="$(CELL_GDS) $(SRAM_GDS) $(TILE_GDS)" \
+		> $(TOP_RESULTS)/gds.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/gds.log; exit 1; }
+
+top-gds: $(TOP_RESULTS)/final.gds
+
+# Checks of the placed and the final layout
 top-check: $(TOP_RESULTS)/placed.def
 	python3 scripts/check_floorplan_top.py $(TOP_RESULTS)/placed.def --tile-lef $(TILE_LEF)
+
+top-tm2: $(TOP_RESULTS)/final.gds
+	python3 scripts/check_tm2_spacing.py $(TOP_RESULTS)/final.gds

@@ -19,6 +19,11 @@ PAIR_SPACING = 10.0
 PAIR_GAP_MAX = 100.0
 EDGE_TOLERANCE = 1.0
 ROW_HEIGHT = 3.78
+# The notch edge is snapped down to a global routing cell (15 tracks of
+# 0.48 um), and the notch starts 3.36 um above the strip's last row, which
+# is itself snapped to whole rows above the tiles.
+NOTCH_X_TOLERANCE = 7.2
+NOTCH_Y_TOLERANCE = ROW_HEIGHT + 3.36 + 1.0
 
 
 def read_lef_sizes(paths):
@@ -180,10 +185,10 @@ def run(design, sizes, checker):
     notch = max(corner, key=lambda b: (b[2] - b[0]) * (b[3] - b[1]))
     notch_x, notch_y = notch[0], notch[1]
     half = (die_left + die_right) / 2
-    check("notch is the east half", abs(notch_x - half) <= 2.0,
+    check("notch is the east half", 0.0 <= half - notch_x <= NOTCH_X_TOLERANCE,
           "notch at x = %.2f, half width at %.2f" % (notch_x, half))
     check("notch starts %.0f um above the tiles" % STRIP_HEIGHT,
-          abs(notch_y - tile_top - STRIP_HEIGHT) <= 4.0,
+          0.0 <= notch_y - tile_top - STRIP_HEIGHT <= NOTCH_Y_TOLERANCE,
           "notch at y = %.2f, tile top at %.2f" % (notch_y, tile_top))
     missing = [layer for layer in NOTCH_LAYERS
                if not any(covers(b, notch) for b in design.routing_blockages.get(layer, []))]

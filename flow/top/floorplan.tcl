@@ -5,7 +5,10 @@ set_thread_count 4
 # Views and netlist
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_cell RM_IHPSG13_1P_256x32_c2_bm_bist
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The flow platform's technology LEF, which sign-off reads too: the kit's
+# own names its TopVia rules differently, and a DEF made with it cannot be
+# read against the platform's.
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram_cell.lef
 read_lef $::env(TILE_LEF)
@@ -87,7 +90,10 @@ set west_margin [snap_up 60.0 $x_pitch]
 set edge_margin_x [snap_up 15.0 $x_pitch]
 set edge_margin_y [snap_up 15.0 $row_height]
 set die_width [expr {$west_margin + 6 * $tile_width + 5 * $channel + $edge_margin_x}]
-set notch_x [snap_down [expr {$die_width / 2}] $x_pitch]
+# The notch edge lies on a global routing cell edge (15 tracks), so the
+# pins beside it fall in a cell that the obstruction leaves whole. On a
+# split cell the router counted the pins' own wires as overflow.
+set notch_x [snap_down [expr {$die_width / 2}] [expr {15 * $x_pitch}]]
 set core_left $edge_margin_x
 set core_right [expr {$die_width - $edge_margin_x}]
 
@@ -96,10 +102,11 @@ set tile_y $edge_margin_y
 set region_bottom [expr {$tile_y + [snap_up $tile_height $row_height]}]
 set strip_height [snap_up 60.0 $row_height]
 set strip_top [expr {$region_bottom + $strip_height}]
-# The notch starts two tracks above the strip's last row, because the Metal1
-# rail on that row's edge would otherwise lie half inside the obstruction
-# and be dropped from the grid.
-set notch_y [expr {$strip_top + 0.84}]
+# The notch starts eight tracks above the strip's last row. The Metal1 rail
+# on that row's edge needs room for its via stack up to TopMetal1 and the
+# stack's spacing to the obstruction: at two tracks the stack was dropped,
+# and the rail was fed only from the west region, 2 mm away.
+set notch_y [expr {$strip_top + 8 * 0.42}]
 
 # The region is sized for 52% after the clock tree and repair, which add
 # about 17% to the cell area. Flip-flops count as their scan twins, which
@@ -243,14 +250,23 @@ place_pin_line $north_pins {Metal2 Metal4} right $x $die_height $x_pitch -force_
 
 # Notch edge: clk at the inner corner, the DAC bus above it. These pins lie
 # inside the die, one Metal3 spacing west of the notch's obstruction, and
-# must end below the SRAM row's halo.
+# must end below the SRAM row's halo. Metal3 is the only horizontal signal
+# layer, so the pins take the widest pitch that fits, up to four tracks: at
+# two tracks the gcells beside them overflowed in global routing.
 set pin_length 1.2
 set notch_pins [concat clk [ports_matching {dac_*}]]
-set pitch [expr {2 * $track_y}]
 set y [snap_up [expr {$notch_y + 2.0}] $track_y]
-if {$y + [llength $notch_pins] * $pitch > $sram_y - 10.0} {
+set pitch 0.0
+foreach tracks {4 3 2} {
+  if {$y + [llength $notch_pins] * $tracks * $track_y <= $sram_y - 10.0} {
+    set pitch [expr {$tracks * $track_y}]
+    break
+  }
+}
+if {$pitch == 0.0} {
   error "the notch edge below the SRAMs is too short for [llength $notch_pins] pins"
 }
+puts [format "Notch pins %.2f um apart" $pitch]
 place_pin_line $notch_pins Metal3 up [expr {$notch_x - 0.24 - $pin_length / 2}] $y $pitch \
   -pin_size [list $pin_length 0.2]
 

@@ -6,12 +6,8 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $results/pdn.odb
 
 # Both modes at one corner
-# The constraints pick their mode from SIGNOFF_MODE, as at sign-off.
-foreach mode {func shift} {
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc -mode $mode $::env(TOP_SDC)
-  define_scene ${mode}_$corner -mode $mode -liberty [dict get $scene_liberty $mode]
-}
+read_modes $::env(TOP_SDC)
+define_scenes
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
 

@@ -5,7 +5,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set cell_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-read_lef $kit/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit/lef/sg13g2_stdcell.lef
 read_liberty $kit/lib/sg13g2_stdcell_$cell_suffix.lib
 read_def $::env(TILE_DEF)
