@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff
 .DEFAULT_GOAL := all
 .PHONY: all model-test cases cases-check function early checks ci signoff clean
 
-all: tile-place top-place
+all: tile-final top-gds
 
 # Reference model and the scenarios it writes
 model-test:
@@ -37,11 +37,11 @@ early: tile-place top-synth
 # Every level from the checkout to GDS, the sign-off command on each, and
 # the project's own checks. Every step runs, and the first failure does not
 # hide the others.
-signoff: tile-final top-final
+signoff: tile-final top-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/cbc_tile.toml --out $(SIGNOFF_OUT)/tile_full || status=1; \
 	$(SIGNOFF) run signoff/cbc_top.toml --out $(SIGNOFF_OUT)/top_full || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-checks top-tm2 || status=1; \
 	exit $$status
 
 # Floorplan and scan targets of the placed tile
