@@ -52,8 +52,9 @@ First review
      - high
      - In test mode the tile takes its reset from ``test_rst_n``, driven from
        ``rst_n``.
-     - Scan shift simulation through every chain with patterns that hold 0
-       in the reset registers. Open.
+     - Scan shift simulation through every chain of both routed levels,
+       with patterns that hold 0 in the reset registers. Passes, and fails
+       when the tile's reset select is stuck on the chain register.
    * - R5
      - The response chain cannot stall but feeds a queue the fabric can back
        up, so the response to read D + 1 was lost. Reads of tiles 6 and 7 got
@@ -105,9 +106,10 @@ First review
      - 12.5 um beside tile 0 gave 52 tracks for about 96 chain and response
        wires.
      - medium
-     - 60 um west margin with the top's chain and response registers beside
-       tile 0's pins.
-     - Global route overflow of the top. Open.
+     - 60 um west margin for the chain and response wires. The margin has
+       no rows yet, so the top's registers stand above tile 0 rather than
+       beside its pins.
+     - Global route of the top: no overflow.
    * - R12
      - Hold on a short hop between tiles is set by OCV on the unshared clock
        paths, leaving -0.05 to +0.04 ns at the fast corner.
@@ -115,8 +117,9 @@ First review
      - Each hop crosses the sending tile, each tile's ``scan_out`` leaves
        through a lockup latch, and the top's hop into tile 0 is repaired at
        the top. See also S5.
-     - Flat hold timing at fast and slow, and the comparison of the tile's
-       Liberty views with flat timing. Open.
+     - Flat hold timing at fast and slow passes (worst +0.051 ns at fast).
+       The comparison of the tile's Liberty views with flat timing is still
+       open (listed in the pending list).
    * - R13
      - At 7 channels a tile the capture buffer needs 1,100 words, more than
        four 256 x 32 SRAMs hold.
@@ -158,7 +161,8 @@ Second review
        clock arrival at the port registers, and the serializer is clocked in
        step with them, which the integration notes ask of the chip.
      - The sign-off's clock check, which holds port registers near the mean
-       arrival, and setup on ``dac_*`` at the slow corner. Open.
+       arrival, and setup on ``dac_*`` at the slow corner: both pass on the
+       routed block.
    * - S3
      - The window length lives in the top and the error shift in the tiles,
        so a change took two packets, and a marker between them gave one
@@ -186,7 +190,7 @@ Second review
      - high
      - The tile's chain and response outputs carry a minimum-delay budget in
        its constraints, so hold delay is built inside the tile.
-     - Flat hold timing across the tiles at fast and slow. Open.
+     - Flat hold timing across the tiles at fast and slow: passes.
    * - S6
      - Tile 5's lockup latch drove ``scan_out`` directly, launching on the
        falling edge and missing the 8 ns shift-mode output delay by 1.2 ns or
@@ -194,4 +198,4 @@ Second review
      - medium
      - Each chain ends in a rising-edge scan flip-flop of the top in the
        strip above tile 5, which drives ``scan_out``.
-     - Shift-mode timing of ``scan_out`` after stitching. Not built yet.
+     - Shift-mode timing of ``scan_out`` on the routed block: passes.
