@@ -22,6 +22,9 @@ SYNTH_TOP = $(SYNTH) tools/synth_top.tcl
 # One layout stage script, read from the project's root
 PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
 
+# Timer settings that the views and the flat check source in their sessions
+export TIMING_HOOK := $(abspath tools/timing_hook.tcl)
+
 # Simulation and equivalence
 SIM_RUN = $(SIM) sim
 EQUIV_RUN = $(EQUIV) --config
