@@ -170,7 +170,7 @@ $(TILE_BUILD)/cbc_tile.lef: $(TILE_BUILD)/abstract.sha
 	$(call tile_stage,abstract)
 
 $(TILE_BUILD)/views_%.sha: $(TILE_BUILD)/final.odb FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/route.sha flow/tile/views.tcl $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION) $*)
+	$(call tile_stamp,$@,$(TILE_BUILD)/route.sha flow/tile/views.tcl $(TIMING_HOOK) $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION) $(shell openroad -version 2>/dev/null) $*)
 
 $(TILE_BUILD)/cbc_tile_%.lib: $(TILE_BUILD)/views_%.sha
 	TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$* $(PNR_RUN) flow/tile/views.tcl \

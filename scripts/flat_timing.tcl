@@ -22,6 +22,9 @@ proc load_constraints {} {
     set ::env(SIGNOFF_CORNER) $::corner
     read_sdc constraints/cbc_top.sdc
     set_propagated_clock [all_clocks]
+    if {[info exists ::env(TIMING_HOOK)]} {
+        source $::env(TIMING_HOOK)
+    }
 }
 
 # Paths from or to a block port are left out everywhere. Their budgets

@@ -30,8 +30,46 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_ROLE) [expr {$corner eq "fast" ? "fast" : "slow"}]
 read_sdc $constraints
-set_wire_values
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
-    -for_timing
+if {[info exists ::env(TIMING_HOOK)]} {
+    source $::env(TIMING_HOOK)
+}
+
+# Parasitics as the sign-off extracts them
+# The view must carry the wires that flat timing at the top will read, so
+# OpenRCX extracts the routed DEF in OpenROAD, with the vias at the LEF's
+# resistance and the capacitance scaled to the corner (max RC at slow, min
+# at fast). The router's own extraction of the same layout reads about 6%
+# more wire capacitance, and the view then put the chain hops 50 ps late.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set raw_spef $build/views_$corner.raw.spef
+set script [open $build/views_${corner}_extract.tcl w]
+puts $script "# Extraction of the tile for its $corner view, written by flow/tile/views.tcl"
+puts $script [list read_lef $platform/lef/sg13g2_tech.lef]
+puts $script [list read_lef $platform/lef/sg13g2_stdcell.lef]
+puts $script [list read_def $build/final.def]
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script [list extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules]
+puts $script [list write_spef $raw_spef]
+close $script
+file delete $raw_spef
+exec openroad -exit -no_init -no_splash -threads 4 $build/views_${corner}_extract.tcl \
+    > $build/views_${corner}_extract.log 2>@1
+if {![file exists $raw_spef]} {
+    error "no parasitics from the extraction, see $build/views_${corner}_extract.log"
+}
+
+set source [open $raw_spef]
+set text [read $source]
+close $source
+set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    error "$raw_spef has no C_UNIT of 1 PF to scale"
+}
+set spef $build/views_$corner.spef
+set copy [open $spef w]
+puts -nonewline $copy $text
+close $copy
+file delete $raw_spef
+read_spef $spef
 
 write_timing_model -library_name cbc_tile_$corner $build/cbc_tile_$corner.lib
