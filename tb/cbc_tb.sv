@@ -1759,6 +1759,32 @@ module cbc_tb;
     expect_register(1, 8'h32, 0);
     request_gap_max = 0;
 
+    // Stale requests at every queue pointer
+    // The reads fill the response path, so the writes behind them are still queued at the reset.
+    // Stepping the leading reads moves the queue pointers through all 16 values, and by then every
+    // word of the queue memory holds a read or a write.
+    for (int step = 0; step < 16; step++) begin
+      int tile = step % TILES;
+      int channel = (5 * step) % CHANNELS;
+      for (int j = 0; j < step; j++) send_read(TARGET_TOP, TOP_ID, id);
+      wait_idle(4000);
+      out_ready_mode = 2;
+      for (int j = 0; j < 6; j++) send_read(tile, (channel << 4) | REG_GAIN, id);
+      write_register(tile, (channel << 4) | REG_COMMAND, 32'(4000 + 97 * step));
+      write_register(tile, (channel << 4) | REG_GAIN, 32'(1000 + step));
+      write_register(tile, 8'h71, 32'(5000 + step));
+      wait_cycles(200);
+      if (request_queue.size() > 0) fail($sformatf("%0d requests not taken before the reset", request_queue.size()));
+      pulse_compute_reset();
+      out_ready_mode = 0;
+
+      // Only the held word may come out before the next request
+      wait_cycles(300);
+      expect_register(tile, (channel << 4) | REG_COMMAND, 0);
+      expect_register(tile, (channel << 4) | REG_GAIN, 0);
+      expect_register(tile, 8'h71, 32767);
+    end
+
     // The block works normally afterwards
     configure_block(0, 10);
     run_samples(3 * 1024, 0);
