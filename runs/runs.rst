@@ -60,7 +60,40 @@ repair to come. Area is standard-cell area in um2.
      - 0
      - 0
      - 375,194
+   * - 4
+     - tile views
+     - ``0c9bb64``
+     - views against flat timing
+     - flat +0.275
+     - 0
+     - flat +0.051 (fast)
+     -
+     -
+     - worst view error 7.0 ps (slow), 1.7 ps (fast)
+   * - 5
+     - tile
+     - ``0c9bb64``
+     - signed off (SIGNOFF PASS)
+     - +0.384
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 375,194
+   * - 5
+     - top
+     - ``0c9bb64``
+     - signed off (SIGNOFF PASS)
+     - +0.832
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0
+     - 182,886 and 4 SRAMs
 
 Each run that decided something has a record beside this table, under its
 run number: "Run 1: first placement of both levels", "Run 2: registered
-sine index in the demodulator" and "Run 3: the tile routed and signed off".
+sine index in the demodulator", "Run 3: the tile routed and signed off",
+"Run 4: the tile's views against flat timing" and "Run 5: both levels
+signed off". The sign-off figures of run 5 are recorded in signoff.csv
+beside this table, which the sign-off command holds later runs to.
