@@ -14,24 +14,16 @@ SRAM_GDS = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 CELL_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # Tile views
-# Once the tile is routed, its own LEF, Liberty and GDS are used. The
-# tile's Liberty of a corner serves both modes, since the tile writes one
-# view a corner. Until then the abstract and views come from the placed
-# tile, and the GDS merge has no tile to take.
-TILE_FINAL_FILES := $(addprefix $(TILE_RESULTS)/,final.def final.gds cbc_tile.lef \
-	$(foreach corner,$(TILE_CORNERS),cbc_tile_$(corner).lib))
-TILE_FINAL := $(if $(filter-out $(wildcard $(TILE_FINAL_FILES)),$(TILE_FINAL_FILES)),,yes)
-ifneq ($(TILE_FINAL),)
+# The top is built on the routed tile's own LEF, Liberty and GDS, which
+# flow/tile.mk makes first. The tile's Liberty of a corner serves both
+# modes, since the tile writes one view a corner. (Deciding this from the
+# files present when make starts left a clean build on the placed tile's
+# abstract, whose GDS merge then had no tile to take.)
 TILE_LEF := $(TILE_RESULTS)/cbc_tile.lef
 TILE_GDS := $(TILE_RESULTS)/final.gds
-else
-TILE_LEF := $(TOP_RESULTS)/cbc_tile.lef
-TILE_GDS :=
-endif
-TILE_PLACED_DEF ?= $(TILE_RESULTS)/placed.def
 
 TOP_ENV = TOP_RESULTS=$(TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-	TILE_LEF=$(TILE_LEF) TILE_DEF=$(TILE_PLACED_DEF) TILE_SDC=$(TILE_SDC)
+	TILE_LEF=$(TILE_LEF) TILE_SDC=$(TILE_SDC)
 
 # Stamps
 # A stamp holds the sha256 of a stage's inputs and the router's version, and
@@ -54,7 +46,6 @@ FORCE:
 
 TILE_VIEWS := $(foreach corner,$(TILE_CORNERS),$(foreach mode,func shift,$(TOP_RESULTS)/cbc_tile_$(mode)_$(corner).lib))
 
-ifneq ($(TILE_FINAL),)
 # Views of the routed tile, copied only when their content changes
 $(TOP_RESULTS)/cbc_tile_func_%.lib: $(TILE_RESULTS)/cbc_tile_%.lib FORCE
 	@mkdir -p $(TOP_RESULTS)
@@ -64,26 +55,7 @@ $(TOP_RESULTS)/cbc_tile_shift_%.lib: $(TILE_RESULTS)/cbc_tile_%.lib FORCE
 	@mkdir -p $(TOP_RESULTS)
 	@cmp -s $< $@ || cp $< $@
 
-top-abstract: $(TILE_VIEWS)
-else
-# Tile abstract and timing views of the placed tile, one mode and corner a session
-$(TOP_RESULTS)/abstract.sha: $(TILE_PLACED_DEF) FORCE
-	$(call top_stamp,$@,$(TILE_PLACED_DEF) flow/top/abstract.tcl,$(PNR_VERSION))
-
-$(TOP_RESULTS)/cbc_tile.lef: $(TOP_RESULTS)/abstract.sha
-	$(call top_stage,abstract,abstract)
-
-$(TOP_RESULTS)/views.sha: $(TILE_PLACED_DEF) FORCE
-	$(call top_stamp,$@,$(TILE_PLACED_DEF) $(TILE_SDC) flow/top/timing_view.tcl,$(PNR_VERSION))
-
-$(TOP_RESULTS)/cbc_tile_func_%.lib: $(TOP_RESULTS)/views.sha
-	$(call top_stage,timing_view,timing_view_func_$*,MODE=func CORNER=$*)
-
-$(TOP_RESULTS)/cbc_tile_shift_%.lib: $(TOP_RESULTS)/views.sha
-	$(call top_stage,timing_view,timing_view_shift_$*,MODE=shift CORNER=$*)
-
 top-abstract: $(TILE_LEF) $(TILE_VIEWS)
-endif
 
 # Floorplan, scan flip-flops and power grid
 $(TOP_RESULTS)/floorplan.sha: $(TOP_NETLIST) $(TILE_LEF) FORCE
@@ -168,11 +140,10 @@ $(TOP_RESULTS)/routed.png: $(TOP_RESULTS)/final.def
 top-route: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/routed.png
 
 # GDS: the routed DEF with the kit's cells, the SRAM and the routed tile
-$(TOP_RESULTS)/gds.sha: $(TOP_RESULTS)/final.def FORCE
+$(TOP_RESULTS)/gds.sha: $(TOP_RESULTS)/final.def $(TILE_GDS) FORCE
 	$(call top_stamp,$@,$(TOP_RESULTS)/final.def $(TILE_LEF) $(TILE_GDS) flow/top/gds.py,$(shell klayout -v))
 
 $(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/gds.sha
-	@test -n "$(TILE_GDS)" || { echo "no routed tile: $(TILE_RESULTS)/final.def is missing"; exit 1; }
 	klayout -zz -r flow/top/gds.py -rd def_file=$(TOP_RESULTS)/final.def -rd out_file=$@ \
 		-rd block_lefs="$(TILE_LEF)" -rd cell_gds="$(CELL_GDS) $(SRAM_GDS) $(TILE_GDS)" \
 		> $(TOP_RESULTS)/gds.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/gds.log; exit 1; }
