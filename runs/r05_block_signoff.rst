@@ -63,7 +63,13 @@ this run:
      - 7,593 placed, 120,353 over both levels (synthesis, buffers aside)
 
 The project's own checks ran on the same layouts, with the tile views of
-run 4; their figures are in the README. Not run here: the kit's stricter
+run 4; their figures are in the README. ``make signoff`` from a fresh clone
+of commit ``c2d37ca`` then rebuilt both levels from the RTL and repeated
+the whole result: ``SIGNOFF PASS`` at both levels with the figures within 2%
+of the recorded ones, all eight own checks and the TopMetal2 check passing,
+exit 0. An earlier try from a clean checkout had stopped at the block's GDS
+merge, because the block's make rules chose the tile's views by the files
+present when make started; the commit before that try fixed it. Not run here: the kit's stricter
 antenna deck, which was run once on an earlier GDS of the block and found
 nothing, and a typical-corner comparison of the views.
 
