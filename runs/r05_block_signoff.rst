@@ -69,7 +69,7 @@ the whole result: ``SIGNOFF PASS`` at both levels with the figures within 2%
 of the recorded ones, all eight own checks and the TopMetal2 check passing,
 exit 0. An earlier try from a clean checkout had stopped at the block's GDS
 merge, because the block's make rules chose the tile's views by the files
-present when make started; the commit before that try fixed it. Not run here: the kit's stricter
+present when make started; commit ``c2d37ca`` fixed that. Not run here: the kit's stricter
 antenna deck, which was run once on an earlier GDS of the block and found
 nothing, and a typical-corner comparison of the views.
 
