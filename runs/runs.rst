@@ -90,10 +90,32 @@ repair to come. Area is standard-cell area in um2.
      - 0
      - 0
      - 182,886 and 4 SRAMs
+   * - 6
+     - tile
+     - ``c2d37ca``
+     - clean make signoff (SIGNOFF PASS)
+     - +0.384
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 375,194
+   * - 6
+     - top
+     - ``c2d37ca``
+     - clean make signoff (SIGNOFF PASS)
+     - +0.875
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 182,861 and 4 SRAMs
 
 Each run that decided something has a record beside this table, under its
 run number: "Run 1: first placement of both levels", "Run 2: registered
 sine index in the demodulator", "Run 3: the tile routed and signed off",
 "Run 4: the tile's views against flat timing" and "Run 5: both levels
-signed off". The sign-off figures of run 5 are recorded in signoff.csv
-beside this table, which the sign-off command holds later runs to.
+signed off", which also covers run 6, the same result from a clean
+``make signoff``. The sign-off figures of run 5 are recorded in signoff.csv
+beside this table, which the sign-off command holds later runs to, and run 6
+stayed within them.

@@ -51,3 +51,12 @@ proc define_scenes {} {
     }
   }
 }
+
+# Cells that repair never takes
+# Flip-flops, latches and clock gates come only from synthesis and the scan
+# swap, never from repair.
+set repair_dont_use {
+  sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_dlhq_1
+  sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_lgcp_1
+  sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
+}

@@ -12,11 +12,7 @@ foreach mode {func shift} {
   set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use {
-  sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_dlhq_1
-  sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_lgcp_1
-  sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
-}
+set_dont_use $::repair_dont_use
 
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]

@@ -430,11 +430,7 @@ read_modes $::env(TOP_SDC)
 define_scenes
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
-set_dont_use {
-  sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_dlhq_1
-  sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_lgcp_1
-  sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
-}
+set_dont_use $::repair_dont_use
 
 # Port buffers on the scan inputs, which had no loads when placement
 # buffered the other ports
