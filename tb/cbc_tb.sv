@@ -1668,6 +1668,44 @@ module cbc_tb;
     send_readback(0, 1016, id);
     wait_request(id, 20000);
     check_informative(5000);
+
+    run_late_command_writes();
+  endtask
+
+  // Write COMMAND of channel 3 once the window's update is done and before its records leave.
+  // The write is pushed LATE_WRITE_CYCLES after the window's last sample arrived, which is past
+  // the phase loop of every tile, so the record must keep the loop's result. The channel's gain
+  // is 0 there, so the update holds the command and a write that the DAC shows is never undone.
+  localparam int LATE_WRITE_CYCLES = 26;
+
+  task automatic late_command_write(int target, int value);
+    start_samples(samples_to_window_end(), 0);
+    while (adc_pairs_left > 0 || arrival_edges.size() > 0) @(posedge clk);
+    while (cycle < last_window_end_arrival + LATE_WRITE_CYCLES) @(posedge clk);
+    write_register(target, (3 << 4) | REG_COMMAND, 16'(value));
+    wait_cycles(SETTLE_CYCLES);
+    for (int tile = 0; tile < TILES; tile++)
+      if (target == TARGET_ALL || target == tile) expect_register(tile, (3 << 4) | REG_COMMAND, {16'b0, 16'(value)});
+  endtask
+
+  task automatic run_late_command_writes();
+    int id;
+    for (int tile = 0; tile < TILES; tile++) begin
+      write_register(tile, (3 << 4) | REG_GAIN, 0);
+      write_register(tile, (3 << 4) | REG_COMMAND, 16'(1500 - 700 * tile));
+    end
+    run_samples(samples_to_window_end(), 0);
+    write_register(TARGET_TOP, TOP_CAPTURE, 1);
+    run_samples(1024, 0);
+
+    late_command_write(0, -1900);
+    late_command_write(TARGET_ALL, 2300);
+    late_command_write(0, 700);
+
+    run_samples(samples_to_window_end() + 12 * 1024, 0);
+    expect_register(TARGET_TOP, TOP_CAPTURE, 32'h2);
+    send_readback(RECORD_BASE, 36 * RECORD_WINDOWS, id);
+    wait_request(id, 20000);
   endtask
 
   // cfg_out_ready held low through reads of present and absent registers and a capture readback
