@@ -1,6 +1,7 @@
 # cbc_tile from synthesis to GDS and views, and the top's synthesis
 
 include tools/tools.mk
+include flow/stamp.mk
 
 tile_default_goal := $(.DEFAULT_GOAL)
 
@@ -12,16 +13,6 @@ TILE_NETLIST := $(TILE_BUILD)/cbc_tile.synth.v
 TOP_SYNTH_BUILD := build/synth_top
 TOP_SYNTH_RTL = $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv))
 TOP_SYNTH_SDC := constraints/cbc_top.sdc
-
-# Stamps
-# A stamp holds the sha256 of a stage's inputs and the tool's version. It
-# is rewritten only when that changes, so a file that is touched or built
-# again with the same content runs nothing after it.
-define tile_stamp
-	@mkdir -p $(dir $1)
-	@{ sha256sum $2; echo '$3'; } > $1.new
-	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
-endef
 
 define tile_stage
 	TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) $(PNR_RUN) flow/tile/$1.tcl \
@@ -36,7 +27,7 @@ FORCE:
 # Synthesis
 $(TILE_BUILD)/synth.sha: FORCE
 	$(if $(filter %/cbc_tile.sv,$(TILE_RTL)),,$(error no cbc_tile.sv among the tile sources))
-	$(call tile_stamp,$@,$(TILE_RTL) tools/synth_tile.tcl $(TILE_SDC),$(SYNTH_VERSION))
+	$(call stamp,$@,$(TILE_RTL) tools/synth_tile.tcl $(TILE_SDC),$(SYNTH_VERSION))
 
 $(TILE_NETLIST): $(TILE_BUILD)/synth.sha
 	$(SYNTH_TILE) $(TILE_BUILD) $(TILE_RTL) > $(TILE_BUILD)/synth.log 2>&1 \
@@ -46,7 +37,7 @@ tile-synth: $(TILE_NETLIST)
 
 # Equivalence of the synthesized netlist with the RTL
 $(TILE_BUILD)/equiv.sha: $(TILE_NETLIST) FORCE
-	$(call tile_stamp,$@,$(TILE_NETLIST) $(TILE_RTL) tools/equiv_tile.sh,$(EQUIV_VERSION))
+	$(call stamp,$@,$(TILE_NETLIST) $(TILE_RTL) tools/equiv_tile.sh,$(EQUIV_VERSION))
 
 $(TILE_BUILD)/equiv/passed: $(TILE_BUILD)/equiv.sha
 	$(EQUIV_TILE) $(TILE_NETLIST) $(TILE_BUILD)/equiv $(TILE_RTL) > $(TILE_BUILD)/equiv.log 2>&1 \
@@ -57,7 +48,7 @@ tile-equiv: $(TILE_BUILD)/equiv/passed
 
 # The same for the routed netlist
 $(TILE_BUILD)/equiv_final.sha: $(TILE_BUILD)/final.v FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/final.v $(TILE_RTL) tools/equiv_tile.sh,$(EQUIV_VERSION))
+	$(call stamp,$@,$(TILE_BUILD)/final.v $(TILE_RTL) tools/equiv_tile.sh,$(EQUIV_VERSION))
 
 $(TILE_BUILD)/equiv_final/passed: $(TILE_BUILD)/equiv_final.sha
 	$(EQUIV_TILE) $(TILE_BUILD)/final.v $(TILE_BUILD)/equiv_final $(TILE_RTL) \
@@ -68,19 +59,19 @@ tile-equiv-final: $(TILE_BUILD)/equiv_final/passed
 
 # Floorplan, scan flip-flops and power grid
 $(TILE_BUILD)/floorplan.sha: $(TILE_NETLIST) FORCE
-	$(call tile_stamp,$@,$(TILE_NETLIST) flow/tile/floorplan.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TILE_NETLIST) flow/tile/floorplan.tcl,$(PNR_VERSION))
 
 $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.sha
 	$(call tile_stage,floorplan)
 
 $(TILE_BUILD)/scan.sha: $(TILE_BUILD)/floorplan.odb FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/floorplan.sha flow/tile/scan.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TILE_BUILD)/floorplan.sha flow/tile/scan.tcl,$(PNR_VERSION))
 
 $(TILE_BUILD)/scan.odb: $(TILE_BUILD)/scan.sha
 	$(call tile_stage,scan)
 
 $(TILE_BUILD)/pdn.sha: $(TILE_BUILD)/scan.odb FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/scan.sha flow/tile/pdn.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TILE_BUILD)/scan.sha flow/tile/pdn.tcl,$(PNR_VERSION))
 
 $(TILE_BUILD)/pdn.odb: $(TILE_BUILD)/pdn.sha
 	$(call tile_stage,pdn)
@@ -89,7 +80,7 @@ tile-floorplan: $(TILE_BUILD)/pdn.odb
 
 # Global placement
 $(TILE_BUILD)/place.sha: $(TILE_BUILD)/pdn.odb FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/pdn.sha flow/tile/place.tcl $(TILE_SDC),$(PNR_VERSION))
+	$(call stamp,$@,$(TILE_BUILD)/pdn.sha flow/tile/place.tcl $(TILE_SDC),$(PNR_VERSION))
 
 $(TILE_BUILD)/placed.odb $(TILE_BUILD)/placed.def &: $(TILE_BUILD)/place.sha
 	$(call tile_stage,place)
@@ -98,7 +89,7 @@ $(TILE_BUILD)/placed.odb $(TILE_BUILD)/placed.def &: $(TILE_BUILD)/place.sha
 # The router's database is not readable by OpenROAD, so each picture is
 # drawn from a DEF.
 $(TILE_BUILD)/picture_%.sha: $(TILE_BUILD)/%.def FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/$*.def flow/tile/picture.tcl,)
+	$(call stamp,$@,$(TILE_BUILD)/$*.def flow/tile/picture.tcl,)
 
 $(TILE_BUILD)/%.png: $(TILE_BUILD)/picture_%.sha
 	QT_QPA_PLATFORM=offscreen TILE_BUILD=$(TILE_BUILD) TILE_PICTURE=$* openroad -exit -no_init \
@@ -117,13 +108,13 @@ TILE_TIMING := flow/tile/timing.tcl $(TILE_SDC)
 TILE_BUDGETS := $(wildcard /opt/signoff/sdc.tcl)
 
 $(TILE_BUILD)/stitch.sha: $(TILE_BUILD)/placed.odb FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/place.sha flow/tile/stitch.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TILE_BUILD)/place.sha flow/tile/stitch.tcl,$(PNR_VERSION))
 
 $(TILE_BUILD)/stitched.odb $(TILE_BUILD)/scan_chains.txt &: $(TILE_BUILD)/stitch.sha
 	$(call tile_stage,stitch)
 
 $(TILE_BUILD)/detail.sha: $(TILE_BUILD)/stitched.odb FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/stitch.sha flow/tile/detail.tcl $(TILE_TIMING),$(PNR_VERSION))
+	$(call stamp,$@,$(TILE_BUILD)/stitch.sha flow/tile/detail.tcl $(TILE_TIMING),$(PNR_VERSION))
 
 $(TILE_BUILD)/detailed.odb: $(TILE_BUILD)/detail.sha
 	$(call tile_stage,detail)
@@ -131,7 +122,7 @@ $(TILE_BUILD)/detailed.odb: $(TILE_BUILD)/detail.sha
 tile-stitch: $(TILE_BUILD)/detailed.odb $(TILE_BUILD)/scan_chains.txt
 
 $(TILE_BUILD)/cts.sha: $(TILE_BUILD)/detailed.odb FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/detail.sha flow/tile/cts.tcl $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION))
+	$(call stamp,$@,$(TILE_BUILD)/detail.sha flow/tile/cts.tcl $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION))
 
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.sha
 	$(call tile_stage,cts)
@@ -139,7 +130,7 @@ $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.sha
 tile-cts: $(TILE_BUILD)/cts.odb
 
 $(TILE_BUILD)/route.sha: $(TILE_BUILD)/cts.odb FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/cts.sha flow/tile/route.tcl $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION))
+	$(call stamp,$@,$(TILE_BUILD)/cts.sha flow/tile/route.tcl $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION))
 
 $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v &: $(TILE_BUILD)/route.sha
 	$(call tile_stage,route)
@@ -150,7 +141,7 @@ tile-route: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.png
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(TILE_BUILD)/gds.sha: $(TILE_BUILD)/final.def FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/route.sha flow/tile/gds.py,$(shell $(KLAYOUT_PYTHON) -c \
+	$(call stamp,$@,$(TILE_BUILD)/route.sha flow/tile/gds.py,$(shell $(KLAYOUT_PYTHON) -c \
 		'import klayout.db; print(klayout.db.__version__)' 2>/dev/null))
 
 $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.sha
@@ -164,13 +155,13 @@ tile-gds: $(TILE_BUILD)/final.gds
 TILE_CORNERS := slow typ fast
 
 $(TILE_BUILD)/abstract.sha: $(TILE_BUILD)/final.odb FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/route.sha flow/tile/abstract.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TILE_BUILD)/route.sha flow/tile/abstract.tcl,$(PNR_VERSION))
 
 $(TILE_BUILD)/cbc_tile.lef: $(TILE_BUILD)/abstract.sha
 	$(call tile_stage,abstract)
 
 $(TILE_BUILD)/views_%.sha: $(TILE_BUILD)/final.odb FORCE
-	$(call tile_stamp,$@,$(TILE_BUILD)/route.sha flow/tile/views.tcl $(TIMING_HOOK) $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION) $(shell openroad -version 2>/dev/null) $*)
+	$(call stamp,$@,$(TILE_BUILD)/route.sha flow/tile/views.tcl $(TIMING_HOOK) $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION) $(shell openroad -version 2>/dev/null) $*)
 
 $(TILE_BUILD)/cbc_tile_%.lib: $(TILE_BUILD)/views_%.sha
 	TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$* $(PNR_RUN) flow/tile/views.tcl \
@@ -195,7 +186,7 @@ tile-check: $(TILE_BUILD)/placed.def
 # Top synthesis, with the tiles as black boxes
 $(TOP_SYNTH_BUILD)/synth.sha: FORCE
 	$(if $(filter %/cbc_top.sv,$(TOP_SYNTH_RTL)),,$(error no cbc_top.sv among the top sources))
-	$(call tile_stamp,$@,$(TOP_SYNTH_RTL) tools/synth_top.tcl $(TOP_SYNTH_SDC),$(SYNTH_VERSION))
+	$(call stamp,$@,$(TOP_SYNTH_RTL) tools/synth_top.tcl $(TOP_SYNTH_SDC),$(SYNTH_VERSION))
 
 $(TOP_SYNTH_BUILD)/cbc_top.synth.v: $(TOP_SYNTH_BUILD)/synth.sha
 	$(SYNTH_TOP) $(TOP_SYNTH_BUILD) $(TOP_SYNTH_RTL) > $(TOP_SYNTH_BUILD)/synth.log 2>&1 \

@@ -1,6 +1,7 @@
 # cbc_top: floorplan, scan, placement, clock tree, routing and GDS
 
 include tools/tools.mk
+include flow/stamp.mk
 
 TOP_RESULTS := build/top
 TOP_NETLIST ?= build/synth_top/cbc_top.synth.v
@@ -24,16 +25,6 @@ TILE_GDS := $(TILE_RESULTS)/final.gds
 
 TOP_ENV = TOP_RESULTS=$(TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	TILE_LEF=$(TILE_LEF) TILE_SDC=$(TILE_SDC)
-
-# Stamps
-# A stamp holds the sha256 of a stage's inputs and the router's version, and
-# is rewritten only when that changes. A stage whose inputs were rebuilt
-# with the same content therefore does not run again.
-define top_stamp
-	@mkdir -p $(dir $1)
-	@{ sha256sum $2; echo '$3'; } > $1.new
-	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
-endef
 
 # $(call top_stage,SCRIPT,LOG,EXTRA_ENV)
 define top_stage
@@ -59,19 +50,19 @@ top-abstract: $(TILE_LEF) $(TILE_VIEWS)
 
 # Floorplan, scan flip-flops and power grid
 $(TOP_RESULTS)/floorplan.sha: $(TOP_NETLIST) $(TILE_LEF) FORCE
-	$(call top_stamp,$@,$(TOP_NETLIST) $(TILE_LEF) flow/top/floorplan.tcl flow/top/libraries.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TOP_NETLIST) $(TILE_LEF) flow/top/floorplan.tcl flow/top/libraries.tcl,$(PNR_VERSION))
 
 $(TOP_RESULTS)/floorplan.odb: $(TOP_RESULTS)/floorplan.sha
 	$(call top_stage,floorplan,floorplan)
 
 $(TOP_RESULTS)/scan.sha: $(TOP_RESULTS)/floorplan.odb FORCE
-	$(call top_stamp,$@,$(TOP_RESULTS)/floorplan.sha flow/top/scan.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TOP_RESULTS)/floorplan.sha flow/top/scan.tcl,$(PNR_VERSION))
 
 $(TOP_RESULTS)/scan.odb: $(TOP_RESULTS)/scan.sha
 	$(call top_stage,scan,scan)
 
 $(TOP_RESULTS)/pdn.sha: $(TOP_RESULTS)/scan.odb FORCE
-	$(call top_stamp,$@,$(TOP_RESULTS)/scan.sha flow/top/pdn.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TOP_RESULTS)/scan.sha flow/top/pdn.tcl,$(PNR_VERSION))
 
 $(TOP_RESULTS)/pdn.odb: $(TOP_RESULTS)/pdn.sha
 	$(call top_stage,pdn,pdn)
@@ -80,14 +71,14 @@ top-floorplan: $(TOP_RESULTS)/pdn.odb
 
 # Placement, timed with the tile's views
 $(TOP_RESULTS)/place.sha: $(TOP_RESULTS)/pdn.odb $(TILE_VIEWS) FORCE
-	$(call top_stamp,$@,$(TOP_RESULTS)/pdn.sha $(TILE_VIEWS) $(TOP_SDC) flow/top/place.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TOP_RESULTS)/pdn.sha $(TILE_VIEWS) $(TOP_SDC) flow/top/place.tcl,$(PNR_VERSION))
 
 $(TOP_RESULTS)/placed.odb $(TOP_RESULTS)/placed.def &: $(TOP_RESULTS)/place.sha
 	$(call top_stage,place,place)
 
 # Scan chains stitched by location
 $(TOP_RESULTS)/stitch.sha: $(TOP_RESULTS)/placed.odb FORCE
-	$(call top_stamp,$@,$(TOP_RESULTS)/place.sha flow/top/stitch.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TOP_RESULTS)/place.sha flow/top/stitch.tcl,$(PNR_VERSION))
 
 $(TOP_RESULTS)/stitched.odb $(TOP_RESULTS)/scan_chains.txt &: $(TOP_RESULTS)/stitch.sha
 	$(call top_stage,stitch,stitch)
@@ -95,7 +86,7 @@ $(TOP_RESULTS)/stitched.odb $(TOP_RESULTS)/scan_chains.txt &: $(TOP_RESULTS)/sti
 # The router's database is not readable by OpenROAD, so the picture is
 # drawn from the DEF.
 $(TOP_RESULTS)/picture.sha: $(TOP_RESULTS)/placed.def FORCE
-	$(call top_stamp,$@,$(TOP_RESULTS)/placed.def $(TILE_LEF) flow/top/picture.tcl,)
+	$(call stamp,$@,$(TOP_RESULTS)/placed.def $(TILE_LEF) flow/top/picture.tcl,)
 
 $(TOP_RESULTS)/placed.png: $(TOP_RESULTS)/picture.sha
 	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PICTURE_DEF=$(TOP_RESULTS)/placed.def \
@@ -106,7 +97,7 @@ top-place: $(TOP_RESULTS)/stitched.odb $(TOP_RESULTS)/placed.png
 
 # Clock trees and repair at both corners
 $(TOP_RESULTS)/cts.sha: $(TOP_RESULTS)/stitched.odb FORCE
-	$(call top_stamp,$@,$(TOP_RESULTS)/stitch.sha flow/top/cts.tcl flow/top/reports.tcl,$(PNR_VERSION) $(TOP_CORNERS))
+	$(call stamp,$@,$(TOP_RESULTS)/stitch.sha flow/top/cts.tcl flow/top/reports.tcl,$(PNR_VERSION) $(TOP_CORNERS))
 
 $(TOP_RESULTS)/cts.odb: $(TOP_RESULTS)/cts.sha
 	$(call top_stage,cts,cts,CORNERS="$(TOP_CORNERS)")
@@ -115,19 +106,19 @@ top-cts: $(TOP_RESULTS)/cts.odb
 
 # Global and detailed route, fill and the final database
 $(TOP_RESULTS)/global.sha: $(TOP_RESULTS)/cts.odb FORCE
-	$(call top_stamp,$@,$(TOP_RESULTS)/cts.sha flow/top/route_global.tcl flow/top/reports.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TOP_RESULTS)/cts.sha flow/top/route_global.tcl flow/top/reports.tcl,$(PNR_VERSION))
 
 $(TOP_RESULTS)/global.odb: $(TOP_RESULTS)/global.sha
 	$(call top_stage,route_global,route_global,CORNERS="$(TOP_CORNERS)")
 
 $(TOP_RESULTS)/detail.sha: $(TOP_RESULTS)/global.odb FORCE
-	$(call top_stamp,$@,$(TOP_RESULTS)/global.sha flow/top/route_detail.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TOP_RESULTS)/global.sha flow/top/route_detail.tcl,$(PNR_VERSION))
 
 $(TOP_RESULTS)/routed.odb: $(TOP_RESULTS)/detail.sha
 	$(call top_stage,route_detail,route_detail,CORNERS="$(TOP_CORNERS)")
 
 $(TOP_RESULTS)/final.sha: $(TOP_RESULTS)/routed.odb FORCE
-	$(call top_stamp,$@,$(TOP_RESULTS)/detail.sha flow/top/finish.tcl flow/top/reports.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(TOP_RESULTS)/detail.sha flow/top/finish.tcl flow/top/reports.tcl,$(PNR_VERSION))
 
 $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: $(TOP_RESULTS)/final.sha
 	$(call top_stage,finish,finish,CORNERS="$(TOP_CORNERS)")
@@ -141,7 +132,7 @@ top-route: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/routed.png
 
 # GDS: the routed DEF with the kit's cells, the SRAM and the routed tile
 $(TOP_RESULTS)/gds.sha: $(TOP_RESULTS)/final.def $(TILE_GDS) FORCE
-	$(call top_stamp,$@,$(TOP_RESULTS)/final.def $(TILE_LEF) $(TILE_GDS) flow/top/gds.py,$(shell klayout -v))
+	$(call stamp,$@,$(TOP_RESULTS)/final.def $(TILE_LEF) $(TILE_GDS) flow/top/gds.py,$(shell klayout -v))
 
 $(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/gds.sha
 	klayout -zz -r flow/top/gds.py -rd def_file=$(TOP_RESULTS)/final.def -rd out_file=$@ \

@@ -56,17 +56,7 @@ proc load_constraints {sdc} {
     unset_timing_derate
 }
 
-# The six tile instances, by their cell. Other cells may share the prefix
-# (tie cells beside a tile).
-proc tile_instances {} {
-    set tiles {}
-    foreach instance [get_cells u_tile_*] {
-        if {[string match cbc_tile* [get_property $instance ref_name]]} {
-            lappend tiles [get_full_name $instance]
-        }
-    }
-    return [lsort $tiles]
-}
+source [file join [file dirname [info script]] tile_instances.tcl]
 
 proc main {} {
     global corner kit cell_suffix sram_suffix
