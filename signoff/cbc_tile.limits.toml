@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.21]
+
+# Outline at RTL freeze: 58% utilization of the core, with the row margins
+[[goal]]
+figure = "die_area_um2"
+max = 680000

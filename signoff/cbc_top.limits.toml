@@ -75,3 +75,8 @@ min = 1.0
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 41
+
+# Outline at RTL freeze: six tiles in a row, the L-shaped region at 52% and the notch
+[[goal]]
+figure = "die_area_um2"
+max = 5650000
