@@ -41,11 +41,11 @@ signoff: tile-final top-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/cbc_tile.toml --out $(SIGNOFF_OUT)/tile_full || status=1; \
 	$(SIGNOFF) run signoff/cbc_top.toml --out $(SIGNOFF_OUT)/top_full || status=1; \
-	$(MAKE) --no-print-directory signoff-checks top-tm2 || status=1; \
+	$(MAKE) --no-print-directory signoff-checks top-check top-tm2 || status=1; \
 	exit $$status
 
-# Floorplan and scan targets of the placed tile
-checks: tile-check
+# Floorplan and scan targets of the placed tile, and the top's outline
+checks: tile-check top-outline-check
 
 CI_STEPS := model-test cases-check function tile-place checks tile-equiv early
 

@@ -160,6 +160,13 @@ $(TILE_BUILD)/abstract.sha: $(TILE_BUILD)/final.odb FORCE
 $(TILE_BUILD)/cbc_tile.lef: $(TILE_BUILD)/abstract.sha
 	$(call tile_stage,abstract)
 
+$(TILE_BUILD)/abstract_placed.sha: $(TILE_BUILD)/placed.odb FORCE
+	$(call stamp,$@,$(TILE_BUILD)/place.sha flow/tile/abstract.tcl,$(PNR_VERSION))
+
+$(TILE_BUILD)/cbc_tile_placed.lef: $(TILE_BUILD)/abstract_placed.sha
+	TILE_BUILD=$(TILE_BUILD) TILE_ABSTRACT_STAGE=placed $(PNR_RUN) flow/tile/abstract.tcl \
+		> $(TILE_BUILD)/abstract_placed.log 2>&1 || { tail -n 40 $(TILE_BUILD)/abstract_placed.log; exit 1; }
+
 $(TILE_BUILD)/views_%.sha: $(TILE_BUILD)/final.odb FORCE
 	$(call stamp,$@,$(TILE_BUILD)/route.sha flow/tile/views.tcl $(TIMING_HOOK) $(TILE_TIMING) $(TILE_BUDGETS),$(PNR_VERSION) $(shell openroad -version 2>/dev/null) $*)
 

@@ -32,7 +32,8 @@ define top_stage
 		|| { tail -n 40 $(TOP_RESULTS)/$2.log; exit 1; }
 endef
 
-.PHONY: FORCE top-abstract top-floorplan top-place top-cts top-route top-gds top-check top-tm2
+.PHONY: FORCE top-abstract top-floorplan top-place top-cts top-route top-gds top-check top-outline-check \
+	top-tm2
 FORCE:
 
 TILE_VIEWS := $(foreach corner,$(TILE_CORNERS),$(foreach mode,func shift,$(TOP_RESULTS)/cbc_tile_$(mode)_$(corner).lib))
@@ -144,6 +145,19 @@ top-gds: $(TOP_RESULTS)/final.gds
 # Checks of the placed and the final layout
 top-check: $(TOP_RESULTS)/placed.def
 	python3 scripts/check_floorplan_top.py $(TOP_RESULTS)/placed.def --tile-lef $(TILE_LEF)
+
+# The outline, macros, rows, notch and pins are all set by the floorplan
+# stage, so CI checks them on a floorplan made from the placed tile's
+# abstract, which has the routed tile's outline and pins.
+TOP_OUTLINE := build/top_outline
+TILE_PLACED_LEF := $(TILE_RESULTS)/cbc_tile_placed.lef
+
+top-outline-check: $(TOP_NETLIST) $(TILE_PLACED_LEF)
+	@mkdir -p $(TOP_OUTLINE)
+	$(TOP_ENV) TOP_RESULTS=$(TOP_OUTLINE) TILE_LEF=$(TILE_PLACED_LEF) $(PNR_RUN) flow/top/floorplan.tcl \
+		> $(TOP_OUTLINE)/floorplan.log 2>&1 || { tail -n 40 $(TOP_OUTLINE)/floorplan.log; exit 1; }
+	python3 scripts/check_floorplan_top.py $(TOP_OUTLINE)/floorplan.def --tile-lef $(TILE_PLACED_LEF) \
+		--stage floorplan
 
 top-tm2: $(TOP_RESULTS)/final.gds
 	python3 scripts/check_tm2_spacing.py $(TOP_RESULTS)/final.gds

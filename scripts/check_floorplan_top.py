@@ -14,16 +14,17 @@ UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 3.0
 CHANNEL_MAX = 20.0
 WEST_MARGIN_MIN = 60.0
-STRIP_HEIGHT = 60.0
+# The serializer's corner: the east half of the width, from 60 um above the
+# tiles' top edge up to the die's top edge
+CORNER_ABOVE_TILES = 60.0
 PAIR_SPACING = 10.0
 PAIR_GAP_MAX = 100.0
 EDGE_TOLERANCE = 1.0
 ROW_HEIGHT = 3.78
 # The notch edge is snapped down to a global routing cell (15 tracks of
-# 0.48 um), and the notch starts 3.36 um above the strip's last row, which
-# is itself snapped to whole rows above the tiles.
+# 0.48 um), and its lower edge down to a Metal3 track.
 NOTCH_X_TOLERANCE = 7.2
-NOTCH_Y_TOLERANCE = ROW_HEIGHT + 3.36 + 1.0
+NOTCH_Y_TOLERANCE = 0.42
 
 
 def read_lef_sizes(paths):
@@ -151,7 +152,7 @@ class Checker:
         return ok
 
 
-def run(design, sizes, checker):
+def run(design, sizes, checker, placed):
     die_left, die_bottom, die_right, die_top = design.die
     check = checker.check
 
@@ -185,11 +186,13 @@ def run(design, sizes, checker):
     notch = max(corner, key=lambda b: (b[2] - b[0]) * (b[3] - b[1]))
     notch_x, notch_y = notch[0], notch[1]
     half = (die_left + die_right) / 2
-    check("notch is the east half", 0.0 <= half - notch_x <= NOTCH_X_TOLERANCE,
+    check("notch's west edge at or west of half the width, within %.1f um" % NOTCH_X_TOLERANCE,
+          0.0 <= half - notch_x <= NOTCH_X_TOLERANCE,
           "notch at x = %.2f, half width at %.2f" % (notch_x, half))
-    check("notch starts %.0f um above the tiles" % STRIP_HEIGHT,
-          0.0 <= notch_y - tile_top - STRIP_HEIGHT <= NOTCH_Y_TOLERANCE,
-          "notch at y = %.2f, tile top at %.2f" % (notch_y, tile_top))
+    check("notch's lower edge at most %.0f um above the tiles, within %.2f um" %
+          (CORNER_ABOVE_TILES, NOTCH_Y_TOLERANCE),
+          0.0 <= tile_top + CORNER_ABOVE_TILES - notch_y <= NOTCH_Y_TOLERANCE,
+          "notch %.2f um above the tile top at %.2f" % (notch_y - tile_top, tile_top))
     missing = [layer for layer in NOTCH_LAYERS
                if not any(covers(b, notch) for b in design.routing_blockages.get(layer, []))]
     check("notch obstructed on Metal1 to TopMetal2", not missing, "missing on " + " ".join(missing) if missing else "")
@@ -254,6 +257,9 @@ def run(design, sizes, checker):
     check("clk nearest the inner corner", clk is not None and dac and clk[1] <= min(dac),
           "clk at y = %.2f" % clk[1] if clk else "no clk pin")
 
+    if not placed:
+        return
+
     # Utilization of the west region and the strip
     rows_above = [r for r in design.rows if r[2] >= tile_top - 0.01]
     region_left = min(r[1] for r in rows_above)
@@ -288,11 +294,26 @@ def run(design, sizes, checker):
           abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
           "%.1f%% (%.0f um2 of cells and SRAMs over %.0f um2)" % (utilization, cell_area, area))
 
+    # The strip under the notch, over its rows
+    strip = (notch_x, tile_top, region_right, notch_y)
+    row_area = sum((r[3] - max(r[1], notch_x)) * ROW_HEIGHT for r in rows_above
+                   if r[3] > notch_x and r[2] + ROW_HEIGHT <= notch_y + 0.01)
+    strip_cells = 0.0
+    for name, master, loc in design.components:
+        if master in sizes and master != TILE and loc:
+            width, height = sizes[master]
+            if covers(strip, (loc[0], loc[1], loc[0] + width, loc[1] + height)):
+                strip_cells += width * height
+    print("INFO  strip under the notch: %.1f%% (%.0f um2 of cells over %.0f um2 of rows)" %
+          (100.0 * strip_cells / row_area if row_area else 0.0, strip_cells, row_area))
+
 
 def main():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed",
+                        help="a floorplan DEF has macros, rows and pins but no placed cells")
     parser.add_argument("--tile-lef", default="build/top/cbc_tile.lef")
     parser.add_argument("--lef", action="append", default=[
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
@@ -308,7 +329,7 @@ def main():
     except (OSError, AttributeError, ValueError) as error:
         checker.check("inputs readable", False, str(error))
     else:
-        run(design, sizes, checker)
+        run(design, sizes, checker, args.stage == "placed")
     print("%d passed, %d failed" % (checker.passed, checker.failed))
     return 1 if checker.failed or not checker.passed else 0
 

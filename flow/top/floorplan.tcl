@@ -98,15 +98,22 @@ set core_left $edge_margin_x
 set core_right [expr {$die_width - $edge_margin_x}]
 
 # Heights above the tile row
+# The serializer's corner starts 60 um above the tiles' top edge, and the
+# notch's lower edge stays on a Metal3 track at or below that. The strip
+# keeps only whole rows whose top rail leaves room for its via stack up to
+# TopMetal1 below the notch: a TopVia1 cut with its TopMetal1 enclosure
+# and TopMetal1's spacing to the obstruction. A rail closer than that loses
+# its stacks on the east half and is fed only from the west region, 2 mm away.
+set track_y 0.42
 set tile_y $edge_margin_y
+set tile_top [expr {$tile_y + $tile_height}]
 set region_bottom [expr {$tile_y + [snap_up $tile_height $row_height]}]
-set strip_height [snap_up 60.0 $row_height]
+set notch_y [snap_down [expr {$tile_top + 60.0}] $track_y]
+set rail_clearance [expr {1.64 + 0.21 + 0.42 + 2 * $track_y}]
+set strip_height [snap_down [expr {$notch_y - $rail_clearance - $region_bottom}] $row_height]
 set strip_top [expr {$region_bottom + $strip_height}]
-# The notch starts eight tracks above the strip's last row. The Metal1 rail
-# on that row's edge needs room for its via stack up to TopMetal1 and the
-# stack's spacing to the obstruction: at two tracks the stack was dropped,
-# and the rail was fed only from the west region, 2 mm away.
-set notch_y [expr {$strip_top + 8 * 0.42}]
+puts [format "Notch %.2f um above the tiles, strip of %d rows, top rail %.2f um below the notch" \
+  [expr {$notch_y - $tile_top}] [expr {round($strip_height / $row_height)}] [expr {$notch_y - $strip_top}]]
 
 # The region is sized for 52% after the clock tree and repair, which add
 # about 17% to the cell area. Flip-flops count as their scan twins, which
@@ -231,8 +238,6 @@ proc place_pin_line {names layers direction x y pitch args} {
     }
   }
 }
-
-set track_y 0.42
 
 # West edge: ADC, resets and scan inputs, centred between the tile row and the SRAMs
 set west_pins [ports_matching {adc_* rst_n scan_en test_mode scan_in*}]

@@ -37,5 +37,55 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Every rail of the strip under the notch must reach TopMetal1 east of the
+# notch's west edge, or the strip is fed only from the west region.
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+    set notch_x [$box xMin]
+  }
+}
+set stack_ys {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      if {[$sbox xMin] > $notch_x} {
+        dict set stack_ys [expr {([$sbox yMin] + [$sbox yMax]) / 2}] 1
+      }
+    }
+  }
+}
+set rails {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $notch_x} {
+    lappend rails [$box yMin] [$box yMax]
+  }
+}
+set unfed {}
+foreach rail [lsort -integer -unique $rails] {
+  if {![dict exists $stack_ys $rail]} {
+    lappend unfed [ord::dbu_to_microns $rail]
+  }
+}
+if {[llength $unfed] > 0} {
+  error "strip rails without a stack to TopMetal1 east of the notch edge at y = $unfed um"
+}
+puts "[llength [lsort -unique $rails]] strip rails reach TopMetal1 east of the notch edge"
+
 write_db $results/pdn.odb
 write_def $results/pdn.def
