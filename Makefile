@@ -44,6 +44,16 @@ signoff: tile-final top-gds
 	$(MAKE) --no-print-directory signoff-checks top-check top-tm2 || status=1; \
 	exit $$status
 
+# Figures of the integration notes, from the sign-off runs and the routed layout
+INTEGRATION_BUILD := build/integration
+
+.PHONY: integration-doc
+integration-doc:
+	$(PYTHON) scripts/integration_figures.py --top-run $(CHECK_TOP_RUN) --tile-run $(CHECK_TILE_RUN) \
+		--def $(CHECK_TOP_LAYOUT).def --top-chains $(CHECK_TOP_CHAINS) --tile-chains $(CHECK_TILE_CHAINS) \
+		--timer "$(CHECK_TIMING_RUN)" --work $(INTEGRATION_BUILD) \
+		--out doc/integration_figures.rst --doc doc/integration.rst
+
 # Floorplan and scan targets of the placed tile, and the top's outline
 checks: tile-check top-outline-check
 
