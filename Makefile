@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -42,6 +43,7 @@ signoff: tile-final top-gds
 	$(SIGNOFF) run signoff/cbc_tile.toml --out $(SIGNOFF_OUT)/tile_full || status=1; \
 	$(SIGNOFF) run signoff/cbc_top.toml --out $(SIGNOFF_OUT)/top_full || status=1; \
 	$(MAKE) --no-print-directory signoff-checks top-check top-tm2 || status=1; \
+	$(MAKE) --no-print-directory handoff-timing || status=1; \
 	exit $$status
 
 # Figures of the integration notes, from the sign-off runs and the routed layout
