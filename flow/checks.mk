@@ -22,7 +22,7 @@ CHECK_TIMING_RUN ?= $(PNR_RUN)
 
 # Short corner name and the sign-off run's name for it
 CHECK_CLOCK_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-CHECK_FLAT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+CHECK_FLAT_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 # Kit models for the simulations
 CHECK_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -37,7 +37,7 @@ CHECK_NETLIST_SOURCES = $(CHECK_TOP_LAYOUT).v $(CHECK_TILE_LAYOUT).v $(CHECK_CEL
 # in the block's sign-off configuration, which judges them from the workload
 # run. No target here repeats them.
 SIGNOFF_CHECKS := check-utilization check-clocks flat-timing xcheck-rtl xcheck-netlist \
-	scan-shift-tile scan-shift-top ir-split
+	scan-shift-tile scan-shift-top ir-split antenna-strict
 
 .PHONY: signoff-checks $(SIGNOFF_CHECKS)
 
@@ -68,7 +68,7 @@ check-clocks:
 		grep -E '^(PASS|FAIL|INFO)' $(CHECKS_BUILD)/clocks_$$corner.log; \
 	done; exit $$failed
 
-# Flat timing in both modes, and the tile's Liberty views against it
+# Flat timing in both modes, and the tile's Liberty views against it at every corner
 flat-timing:
 	@mkdir -p $(CHECKS_BUILD)
 	@failed=0; for pair in $(CHECK_FLAT_CORNERS); do for mode in func shift; do \
@@ -105,5 +105,41 @@ scan-shift-top:
 # Static drop split between the levels
 ir-split:
 	$(PYTHON) scripts/ir_split.py $(CHECK_TILE_RUN)/report.json $(CHECK_TOP_RUN)/report.json
+
+# Antennas by a stricter copy of the kit's deck, both levels side by side
+# The kit's deck counts a driver that only a higher metal joins as a diode,
+# so it passes gates that hang on lower metal during manufacture. The copy
+# is written from the installed kit on every run and never kept.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_BUILD := $(CHECKS_BUILD)/antenna
+CHECK_ANTENNA_LEVELS ?= tile:cbc_tile:$(CHECK_TILE_LAYOUT).gds top:cbc_top:$(CHECK_TOP_LAYOUT).gds
+
+antenna-strict:
+	@mkdir -p $(ANTENNA_BUILD)
+	@test -f $(ANTENNA_DECKS)/antenna.drc || { echo "FAIL antenna strict: missing $(ANTENNA_DECKS)/antenna.drc"; exit 1; }
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_BUILD)/strict.drc
+# A kit deck that no longer matches the edits would run unchanged, so each edit is looked for.
+	@grep -q "put('has_diode', 0)" $(ANTENNA_BUILD)/strict.drc \
+		&& grep -q '"d" => diode, var =>' $(ANTENNA_BUILD)/strict.drc \
+		&& grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_BUILD)/strict.drc \
+		&& grep -q "^script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_BUILD)/strict.drc \
+		|| { echo "FAIL antenna strict: the kit's antenna.drc no longer takes the stricter edits"; exit 1; }
+# KLayout takes a relative report path from the layout's folder and exits 0
+# when it cannot write there, so the report path is absolute and only a
+# fresh report counts.
+	@failed=0; runs=; reports=; for entry in $(CHECK_ANTENNA_LEVELS); do \
+		level=$${entry%%:*}; rest=$${entry#*:}; cell=$${rest%%:*}; gds=$${rest#*:}; \
+		report=$(abspath $(ANTENNA_BUILD))/$$level.lyrdb; rm -f $$report; \
+		if [ ! -f $$gds ]; then echo "FAIL antenna strict $$level: missing $$gds"; failed=1; continue; fi; \
+		klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$$gds -rd topcell=$$cell -rd report=$$report \
+			-rd threads=$(THREADS) > $(ANTENNA_BUILD)/$$level.log 2>&1 & \
+		runs="$$runs $$level:$$!"; reports="$$reports --report $$level $$cell $$report"; \
+	done; \
+	for run in $$runs; do \
+		wait $${run#*:} || { failed=1; echo "FAIL antenna strict $${run%%:*}: KLayout exit $$?, log $(ANTENNA_BUILD)/$${run%%:*}.log"; }; \
+	done; \
+	if [ -n "$$reports" ]; then $(PYTHON) scripts/check_antenna.py $$reports || failed=1; fi; \
+	exit $$failed
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -108,9 +108,13 @@ def main():
             print(f"FAIL missing {path}")
             return 1
 
-    units, die, rows, components, pins, routed = read_def(Path(args.def_file))
-    sizes, site_areas = read_lef_sizes(kit / "lef/sg13g2_stdcell.lef")
-    flops = read_flip_flops(kit / "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+    try:
+        units, die, rows, components, pins, routed = read_def(Path(args.def_file))
+        sizes, site_areas = read_lef_sizes(kit / "lef/sg13g2_stdcell.lef")
+        flops = read_flip_flops(kit / "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+    except (AttributeError, ValueError) as error:
+        print(f"FAIL cannot read {args.def_file} or the kit's views: {error!r}")
+        return 1
     failures = []
 
     def check(ok, message):

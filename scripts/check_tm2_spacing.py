@@ -20,23 +20,28 @@ def main():
     args = parser.parse_args()
 
     layout = db.Layout()
-    layout.read(args.gds)
+    try:
+        layout.read(args.gds)
+    except RuntimeError as error:
+        print(f"FAIL: cannot read {args.gds}: {error}")
+        return 1
     if args.top:
         top = layout.cell(args.top)
         if top is None:
-            sys.exit(f"{args.gds}: no cell {args.top}")
+            print(f"FAIL: {args.gds} has no cell {args.top}")
+            return 1
     else:
         tops = list(layout.each_top_cell())
         if len(tops) != 1:
-            sys.exit(f"{args.gds}: {len(tops)} top cells, name one with --top")
+            print(f"FAIL: {args.gds} has {len(tops)} top cells, name one with --top")
+            return 1
         top = layout.cell(tops[0])
 
     index = layout.find_layer(*TOPMETAL2)
-    if index is None:
-        sys.exit(f"{args.gds}: no TopMetal2 ({TOPMETAL2[0]}/{TOPMETAL2[1]}) shapes")
-    metal = db.Region(top.begin_shapes_rec(index)).merged()
+    metal = db.Region(top.begin_shapes_rec(index)).merged() if index is not None else db.Region()
     if metal.is_empty():
-        sys.exit(f"{args.gds}: TopMetal2 is empty in {top.name}")
+        print(f"FAIL: {args.gds} has no TopMetal2 ({TOPMETAL2[0]}/{TOPMETAL2[1]}) in {top.name}")
+        return 1
 
     # The parts of the metal that are at least WIDE_UM across, against all
     # metal beside them, where the facing edges overlap by more than RUN_UM.

@@ -56,3 +56,22 @@ output_ns = [0.0, 8.0]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Own checks seen to fail: each fault plants a bad input in a copy of the
+# build, and the check must fail on it.
+
+# Floorplan: the west pin chain_in_frame is moved 600 um down its edge
+[[fault]]
+name = "floorplan_pin_low"
+build = '''python3 -c "import re, pathlib; p = pathlib.Path('build/tile/placed.def'); t = p.read_text(); m = re.search(r'(- chain_in_frame .*?\+ FIXED \( -?\d+ )(\d+)', t, re.S); p.write_text(t[:m.start(2)] + str(int(m.group(2)) - 600000) + t[m.end(2):])"'''
+command = "python3 scripts/check_floorplan.py --def build/tile/placed.def --flow flow/tile"
+says = "FAIL west and east pins within the upper 150 um"
+needs = ["build/tile/placed.def"]
+
+# Scan shift: the flip-flop at chain 2, position 400 takes a constant on its scan input
+[[fault]]
+name = "scan_chain_cut"
+build = '''python3 -c "import pathlib; name = [l.split()[2] for l in open('build/tile/scan_chains.txt') if l.split()[:2] == ['2', '400']][0]; p = pathlib.Path('build/tile/final.v'); t = p.read_text(); i = t.index(name + ' '); j = t.index('.SCD(', i); k = t.index('),', j); p.write_text(t[:j] + '.SCD(1' + chr(39) + 'b0' + t[k:])"'''
+command = "make scan-shift-tile"
+says = "FAIL scan shift tile"
+needs = ["build/tile/final.v"]
