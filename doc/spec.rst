@@ -383,16 +383,21 @@ the inner corner of the L with the ``dac_*`` pins and ``clk``.
 Utilization counts standard cells and macros over the placement region: the
 tile's core, and for the top the west region and the strip.
 
-As built (runs table, run 5), the tile is 581.28 x 1162.56 um and the block
-3639.84 x 1538.46 um. The block is shorter than the estimate because the
+As built (runs table, run 7), the tile is 581.28 x 1162.56 um and the block
+3639.84 x 1546.02 um. The block is shorter than the estimate because the
 top's own logic is a third of its estimate (Sizing), so the region above the
-tiles needs only about 355 um. The notch edge lies on a 7.2 um global-routing
+tiles needs only about 360 um. The notch edge lies on a 7.2 um global-routing
 cell line, about 5.5 um west of half the width, so that the ``dac_*`` pins on
-it do not share routing cells with the obstruction, and the notch starts
-3.36 um above the strip's last row, about 65 um above the tiles, so that the
-strip's rails stay whole. The west margin carries the chain and response
-wires but no rows yet, so the top's registers of those chains stand above
-tile 0 rather than beside its pins.
+it do not share routing cells with the obstruction. The notch's lower edge is
+the last Metal3 track at or below 60 um above the tiles (59.64 um). The strip
+under it keeps 14 rows, whose top rail lies 5.04 um below the notch. That
+leaves room for the rail's via stack up to TopMetal1, whose strap stops one
+TopMetal1 spacing short of the obstruction. A rail closer to the notch loses
+its stacks on the east half and is fed only from the west region. The lowest
+three rows of the strip are cut by the 10 um halo above the tiles, which
+keeps room for the wires of the tiles' north-edge pins. The west margin
+carries the chain and response wires but no rows yet, so the top's registers
+of those chains stand above tile 0 rather than beside its pins.
 
 Power
 -----
