@@ -513,6 +513,9 @@ Where requests meet
        the same channel
      - the written value is kept and the update is lost; an update in a
        later cycle starts from the written value
+   * - a read of ``COMMAND`` or ``ERROR`` that the tile takes in the cycle
+       in which the phase loop updates the same channel
+     - the read returns the value from before the update
    * - a read while records travel the response chain
      - records and read data share the chain with a kind bit, so neither is
        lost or misfiled; the read answer may come before, between or after

@@ -198,7 +198,12 @@ DAC slot below). ``ERROR`` takes e in every window. Because |d| is at most
 step of 4096 always brings t back into [-``RANGE``, ``RANGE``].
 
 Each window the tile sends one record a channel: ``sat_16(e)`` and the
-command after the update.
+command after the update. The records leave from the cycle after the
+update of the tile's last channel, channel 0 first, one a cycle while the
+tile's response output is free. Words passing from the tile to the east go
+first, then a read answer of the tile's own registers, then its records. A
+read answer carries the register's value in the cycle in which the tile
+takes the read.
 
 DAC slot
 ~~~~~~~~
