@@ -131,6 +131,12 @@ def configure_loop(scenario, settings):
             scenario.write(k, channel_address(c, register), value & WORD_MASK)
 
 
+# Channels of the workload whose START_WINDOW is rewritten while the run is
+# in use, and the one that waits for it
+STOPPED = [(0, 1), (2, 4), (3, 0), (5, 5)]
+LATE = (4, 2)
+
+
 def workload():
     scenario = Scenario("workload", "36 channels locking on a synthesized combined beam")
     rng = random.Random(11)
@@ -155,6 +161,7 @@ def workload():
             AMPLITUDE: rng.randrange(24, 49),
             START_WINDOW: rng.randrange(0, 7),
         }
+    settings[LATE][START_WINDOW] = 60
 
     scenario.write(TOP, WINDOW_LOG2, 10)
     scenario.write(TOP, DC_CONTROL, 0x10 | 10)
@@ -198,12 +205,30 @@ def workload():
         state["sample"] += length
         return codes
 
-    windows = 24
     scenario.stream(3 * 1024, beam)
     scenario.note("capture the windows after the next marker")
     scenario.write(TOP, CAPTURE, 1)
     scenario.sync()
-    scenario.stream((windows - 3) * 1024, beam)
+    scenario.stream(6 * 1024 + 512, beam)
+
+    # The run is in use from here on, so each new START_WINDOW starts or
+    # stops its channel at once, and the window length follows the commit.
+    scenario.note("in mid-window: stop four channels, start the late one, 2,048-sample windows")
+    for k, c in STOPPED:
+        scenario.write(k, channel_address(c, START_WINDOW), 40)
+    scenario.write(LATE[0], channel_address(LATE[1], START_WINDOW), 5)
+    scenario.write(TOP, WINDOW_LOG2, 11)
+    scenario.commit()
+    scenario.sync()
+    scenario.stream(512 + 2 * 2048 + 1024, beam)
+
+    scenario.note("in mid-window: restart the four channels, back to 1,024-sample windows")
+    for k, c in STOPPED:
+        scenario.write(k, channel_address(c, START_WINDOW), 2)
+    scenario.write(TOP, WINDOW_LOG2, 10)
+    scenario.commit()
+    scenario.sync()
+    scenario.stream(1024 + 11 * 1024, beam)
 
     scenario.read_loop_state()
     for address in (CAPTURE, STATUS, WINDOW_COUNT, LOAD_WINDOW):

@@ -10,6 +10,7 @@ module cbc_tb;
   localparam int COMMAND_LATENCY = 41;
   localparam int START_TOLERANCE = 48;
   localparam int SETTLE_CYCLES = 48;
+  localparam int DAC_START_CYCLES = 40;
   localparam real FABRIC_PERIOD_NS = 20.0;
 
   // DAC model operations and their queues
@@ -262,6 +263,8 @@ module cbc_tb;
   int op_count [BLOCK_CHANNELS][3];
   longint dac_resume_edge = NEVER;
   int last_dac_channel = -1;
+  int dac_start_wait = -1;
+  int start_window_switches = 0;
 
   function automatic int tile_signed(int tile, int channel, int index, int bits);
     return int'(sign_extend(longint'(tile_value[tile][channel][index]), bits));
@@ -680,8 +683,18 @@ module cbc_tb;
       if (int'(dac_channel[3 * lane +: 3]) != channel)
         fail($sformatf("DAC lane %0d shows channel %0d while lane 0 shows %0d", lane, dac_channel[3 * lane +: 3], channel));
     if (dac_frame != (channel == 0)) fail($sformatf("dac_frame is %0b with channel %0d", dac_frame, channel));
-    if (last_dac_channel >= 0 && channel != (last_dac_channel + 1) % CHANNELS)
-      fail($sformatf("DAC channel %0d follows %0d", channel, last_dac_channel));
+    // The lanes hold channel 0 after a compute reset until the frame marker has reached them.
+    if (dac_start_wait >= 0 && channel == 0) begin
+      dac_start_wait++;
+      if (dac_start_wait > DAC_START_CYCLES) begin
+        fail($sformatf("DAC channels not cycling %0d cycles after the compute reset", DAC_START_CYCLES));
+        dac_start_wait = -1;
+      end
+    end else begin
+      if (last_dac_channel >= 0 && channel != (last_dac_channel + 1) % CHANNELS)
+        fail($sformatf("DAC channel %0d follows %0d", channel, last_dac_channel));
+      dac_start_wait = -1;
+    end
     last_dac_channel = channel;
     if (channel >= CHANNELS) return;
 
@@ -703,14 +716,19 @@ module cbc_tb;
   int adc_hold = 0;
   bit adc_inject_lost = 1'b0;
   longint adc_lost_edge = -1;
+  longint adc_release_edge = 0;
+  realtime compute_edge_time = 0;
+  longint compute_edge_index = 0;
   int tone_phase [4];
   int tone_increment [4];
   int tone_amplitude [4];
   bit rail_codes = 1'b0;
+  bit quiet_codes = 1'b0;
 
   function automatic int generated_code();
     int value = 8192 + 300;
     if (rail_codes) return random_below(2) == 0 ? 0 : 16383;
+    if (quiet_codes) return 8192;
     for (int j = 0; j < 4; j++) begin
       tone_phase[j] = (tone_phase[j] + tone_increment[j]) & PHASE_MASK;
       value += (sine(tone_phase[j]) * tone_amplitude[j]) >>> 11;
@@ -736,6 +754,8 @@ module cbc_tb;
     int code_a;
     int code_b;
     edge_now = cycle;
+    compute_edge_time = $realtime;
+    compute_edge_index = edge_now;
 
     count_ring[edge_now & 63] = samples_arrived;
     while (arrival_edges.size() > 0 && arrival_edges[0] <= edge_now) begin
@@ -755,7 +775,7 @@ module cbc_tb;
       adc_valid <= 1'b1;
       pair_lost = 1'b1;
       adc_lost_edge = -1;
-    end else if (adc_hold == 0 && adc_pairs_left > 0 && rst_n) begin
+    end else if (adc_hold == 0 && adc_pairs_left > 0 && rst_n && edge_now >= adc_release_edge) begin
       code_a = next_code();
       code_b = next_code();
       adc_data_a <= 14'(code_a);
@@ -800,6 +820,8 @@ module cbc_tb;
   bit [31:0] read_result [int];
   bit request_finished [int];
   longint response_edge [int];
+  realtime request_time [int];
+  bit [31:0] read_alternative [int];
   write_record_t unconfirmed_writes [$];
   bit [32:0] expect_file [EXPECT_DEPTH];
 
@@ -823,9 +845,11 @@ module cbc_tb;
     confirmed_through = request;
     while (unconfirmed_writes.size() > 0 && unconfirmed_writes[0].request <= request) void'(unconfirmed_writes.pop_front());
     for (int channel = 0; channel < BLOCK_CHANNELS; channel++)
-      for (int j = 0; j < op_count[channel][WRITES]; j++)
-        if (dac_ops[channel][WRITES][j].request <= request && dac_ops[channel][WRITES][j].latest == NEVER)
-          dac_ops[channel][WRITES][j].latest = cycle + 40;
+      for (int queue = WRITES; queue <= STARTS; queue++)
+        for (int j = 0; j < op_count[channel][queue]; j++)
+          if (dac_ops[channel][queue][j].request >= 0 && dac_ops[channel][queue][j].request <= request
+              && dac_ops[channel][queue][j].latest == NEVER)
+            dac_ops[channel][queue][j].latest = cycle + 40;
   endtask
 
   task automatic set_tile_register(int request, int tile, int channel, int index, int value);
@@ -856,6 +880,20 @@ module cbc_tb;
 
   task automatic dac_op_for_write(int request, int tile, int channel, int index, int value);
     dac_op_t op;
+    // A new START_WINDOW starts or stops a channel of a running tile at once, and the window's
+    // update follows the value in the register at the window end.
+    if (channel < CHANNELS && index == REG_START_WINDOW) begin
+      int block_channel = CHANNELS * tile + channel;
+      bit now_started = run_use[tile] && (window_index - (run_start_window[tile] + 1) >= value);
+      if (now_started != started[block_channel]) begin
+        start_window_switches++;
+        op = new_op(SET_STARTED, int'(now_started), cycle, NEVER);
+        op.request = request;
+        push_op(block_channel, STARTS, op);
+        started[block_channel] = now_started;
+      end
+      return;
+    end
     if (channel < CHANNELS && index == REG_AMPLITUDE) op = new_op(SET_AMPLITUDE, value, cycle, NEVER);
     else if (channel < CHANNELS && index == REG_COMMAND) op = new_op(SET_COMMAND, int'(sign_extend(longint'(value), 16)), cycle, NEVER);
     else if (channel == SHARED && index == REG_RAMP_STEP) op = new_op(SET_RAMP, value, cycle, NEVER);
@@ -873,7 +911,11 @@ module cbc_tb;
     if (target == TARGET_TOP) begin
       case (address)
         TOP_WINDOW_LOG2: set_top_register(request, TOP_WINDOW_LOG2, clamp(int'(data[4:0]), 10, 16));
-        TOP_DC_CONTROL: set_top_register(request, TOP_DC_CONTROL, int'(data[4:0]));
+        TOP_DC_CONTROL: begin
+          // The accumulator is held at 0 while bit 4 is clear, not only cleared by samples.
+          set_top_register(request, TOP_DC_CONTROL, int'(data[4:0]));
+          if (!data[4]) dc_accumulator = 0;
+        end
         TOP_CAPTURE: if (data[0]) begin
           capture_state = CAPTURE_ARMED;
           capture_done = 1'b0;
@@ -887,8 +929,6 @@ module cbc_tb;
         int value = tile_write_value(channel, index, data);
         for (int tile = 0; tile < TILES; tile++)
           if (target == TARGET_ALL || target == tile) begin
-            if (channel < CHANNELS && index == REG_START_WINDOW && run_use[tile])
-              $display("NOTE [cycle %0d] START_WINDOW of tile %0d written while its run is in use", cycle, tile);
             set_tile_register(request, tile, channel, index, value);
             dac_op_for_write(request, tile, channel, index, value);
           end
@@ -1007,6 +1047,7 @@ module cbc_tb;
   task automatic request_taken(request_t request);
     expectation_t entry;
     requests_taken++;
+    request_time[request.id] = $realtime;
     if (trace) $display("TRACE request %0d taken at cycle %0d: %08h %08h%s", request.id, cycle, request.header,
         request.data, compute_flush ? " (emptied by the compute reset)" : "");
     // Emptied with the queues by a compute reset, so never carried out
@@ -1026,6 +1067,7 @@ module cbc_tb;
       OP_READ, OP_READBACK: begin
         if (request.op == OP_READ) predict_read(request.header, entry);
         else predict_readback(request.header, entry);
+        if (read_alternative.exists(request.id)) entry.alternative = read_alternative[request.id];
         entry.request = request.id;
         entry.script = request.script;
         entry.script_header = request.script_header;
@@ -1180,8 +1222,10 @@ module cbc_tb;
   always @(posedge rst_n) begin
     compute_flush = 1'b0;
     compute_rise_edges = 0;
-    dac_resume_edge = cycle + 40;
+    // Judge the DAC bus from the words it shows at the release on
+    dac_resume_edge = cycle - 1;
     last_dac_channel = -1;
+    dac_start_wait = 0;
     if (compute_fall_edges >= 0 && compute_fall_edges < 4) compute_flush_snapshot();
     compute_fall_edges = -1;
   end
@@ -1470,6 +1514,14 @@ module cbc_tb;
     fabric_rst_n = 1'b1;
   endtask
 
+  // Draws in their own statements, so that every simulator makes them in the same order
+  task automatic send_random_read(int index);
+    int id;
+    int tile = random_below(TILES);
+    int channel = random_below(CHANNELS);
+    send_read(tile, (channel << 4) | index, id);
+  endtask
+
   task automatic expect_register(int target, int address, bit [31:0] value);
     bit [31:0] data;
     read_wait(target, address, data);
@@ -1621,7 +1673,47 @@ module cbc_tb;
     write_register(3, 8'h73, 0);
     send_commit();
     run_samples(samples_to_window_end() + 1024, 2);
+
+    // START_WINDOW and the window length rewritten in mid-window while samples flow
+    start_samples(samples_to_window_end() + 5 * 1024, 0);
+    wait_mid_window();
+    for (int tile = 0; tile < TILES; tile++) begin
+      write_register(tile, (tile << 4) | REG_START_WINDOW, 63);
+      write_register(tile, (((tile + 2) % CHANNELS) << 4) | REG_START_WINDOW, 40);
+    end
+    write_register(TARGET_TOP, TOP_WINDOW_LOG2, 11);
+    send_commit();
+    wait_next_window();
+    wait_mid_window();
+    for (int tile = 0; tile < TILES; tile++) write_register(tile, (tile << 4) | REG_START_WINDOW, 1);
+    write_register(TARGET_ALL, (1 << 4) | REG_START_WINDOW, 50);
+    write_register(TARGET_TOP, TOP_WINDOW_LOG2, 10);
+    send_commit();
+    wait_next_window();
+    wait_mid_window();
+    write_register(TARGET_ALL, (1 << 4) | REG_START_WINDOW, 0);
+    finish_samples();
+    $display("%0d channels started or stopped by START_WINDOW writes", start_window_switches);
+    if (start_window_switches < 20)
+      fail($sformatf("only %0d channels started or stopped by START_WINDOW writes", start_window_switches));
+    for (int tile = 0; tile < TILES; tile++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        int id;
+        send_read(tile, (channel << 4) | REG_COMMAND, id);
+      end
+    expect_register(TARGET_TOP, TOP_WINDOW_COUNT, 32'(window_count));
     check_informative(20000);
+  endtask
+
+  // Writes in mid-window land far from both window ends
+  task automatic wait_mid_window();
+    longint length = longint'(1) << window_log2_use;
+    while (window_position < length / 4 || window_position > length / 2) @(posedge clk);
+  endtask
+
+  task automatic wait_next_window();
+    longint window = window_index;
+    while (window_index == window) @(posedge clk);
   endtask
 
   // Register reads to every tile while the window records travel and are captured
@@ -1670,6 +1762,104 @@ module cbc_tb;
     check_informative(5000);
 
     run_late_command_writes();
+    run_last_channel_boundary();
+  endtask
+
+  // Reads racing the last channel's update
+  // A read of COMMAND of tile 0 is handed over at a planned fabric edge, and the window's last
+  // sample arrives offset cycles after the first compute edge behind that fabric edge. Both
+  // clocks are fixed, so the read then reaches the tile at the same distance from the update in
+  // every trial. Outcome 0 is the command from before the update, 1 the one after, and -1 a
+  // window that left the command unchanged.
+  localparam int BOUNDARY_FIRST = -18;
+  localparam int BOUNDARY_LAST = -5;
+
+  task automatic boundary_read(int channel, int offset, output int outcome);
+    int id;
+    int old_value;
+    int new_value;
+    int lead = 4 + int'($ceil((8 - offset) * clk_period_ns / FABRIC_PERIOD_NS));
+    realtime read_time;
+    real steps;
+    longint read_edge;
+    bit [31:0] data;
+
+    outcome = -2;
+    run_samples(samples_to_window_end() - 2, 0);
+    old_value = tile_value[0][channel][REG_COMMAND];
+
+    // A fabric edge that falls on a compute edge would leave the order to the simulator.
+    @(posedge fabric_clk);
+    forever begin
+      read_time = $realtime + lead * FABRIC_PERIOD_NS;
+      steps = (read_time - compute_edge_time) / clk_period_ns;
+      if (steps - $floor(steps) > 0.05 && steps - $floor(steps) < 0.95) break;
+      lead++;
+    end
+    read_edge = compute_edge_index + longint'($floor(steps)) + 1;
+    adc_release_edge = read_edge + offset - 2;
+    if (adc_release_edge <= cycle) begin
+      fail($sformatf("boundary read at offset %0d planned too late", offset));
+      adc_release_edge = 0;
+      return;
+    end
+    adc_gap_max = 0;
+    adc_pairs_left = 1;
+
+    repeat (lead - 2) @(posedge fabric_clk);
+    #1;
+    send_read(0, (channel << 4) | REG_COMMAND, id);
+    read_alternative[id] = 32'(old_value);
+    wait_request(id, 4000);
+    finish_samples();
+    adc_release_edge = 0;
+
+    if (!request_time.exists(id) || request_time[id] < read_time - 0.01 || request_time[id] > read_time + 0.01) begin
+      fail($sformatf("boundary read %0d was not taken at the planned fabric edge", id));
+      return;
+    end
+    data = read_result.exists(id) ? read_result[id] : ERROR_WORD;
+    new_value = tile_value[0][channel][REG_COMMAND];
+    if (old_value == new_value) outcome = -1;
+    else if (data == 32'(old_value)) outcome = 0;
+    else if (data == 32'(new_value)) outcome = 1;
+    if (trace) $display("TRACE boundary read of channel %0d at offset %0d: %04h before, %04h after, %04h read",
+        channel, offset, old_value, new_value, data);
+  endtask
+
+  // The loop writes channel 5 one cycle after channel 4, and the tile sends no record before it
+  // has written channel 5. A read at a fixed distance from the window end must therefore find
+  // channel 5 still old exactly one offset earlier than channel 4.
+  task automatic run_last_channel_boundary();
+    int first_old [2];
+    int outcome;
+    for (int channel = 4; channel < 6; channel++) begin
+      bit seen_new = 1'b0;
+      first_old[channel - 4] = BOUNDARY_LAST + 1;
+      for (int offset = BOUNDARY_FIRST; offset <= BOUNDARY_LAST; offset++) begin
+        outcome = -1;
+        for (int attempt = 0; attempt < 4 && outcome == -1; attempt++) boundary_read(channel, offset, outcome);
+        if (outcome < 0) begin
+          fail($sformatf("boundary read of channel %0d at offset %0d gave no answer to judge", channel, offset));
+          continue;
+        end
+        if (outcome == 1) begin
+          seen_new = 1'b1;
+          if (first_old[channel - 4] <= BOUNDARY_LAST)
+            fail($sformatf("channel %0d reads the updated command at offset %0d after the old one at %0d",
+                channel, offset, first_old[channel - 4]));
+        end else if (first_old[channel - 4] > BOUNDARY_LAST) begin
+          first_old[channel - 4] = offset;
+        end
+      end
+      if (!seen_new || first_old[channel - 4] > BOUNDARY_LAST)
+        fail($sformatf("boundary reads of channel %0d never switch between offsets %0d and %0d",
+            channel, BOUNDARY_FIRST, BOUNDARY_LAST));
+    end
+    $display("boundary reads: the old command from offset %0d on channel 4 and %0d on channel 5",
+        first_old[0], first_old[1]);
+    if (first_old[1] != first_old[0] - 1)
+      fail("the read that meets the update of channel 5 does not see the old command");
   endtask
 
   // Write COMMAND of channel 3 once the window's update is done and before its records leave.
@@ -1784,7 +1974,7 @@ module cbc_tb;
     out_ready_mode = 1;
     request_gap_max = 3;
     start_samples(4 * 1024, 0);
-    for (int j = 0; j < 40; j++) send_read(random_below(TILES), (random_below(CHANNELS) << 4) | REG_GAIN, id);
+    for (int j = 0; j < 40; j++) send_random_read(REG_GAIN);
     wait_cycles(1500 + random_below(1000));
     fork
       pulse_compute_reset();
@@ -1796,6 +1986,10 @@ module cbc_tb;
     expect_register(4, 8'h71, 32767);
     expect_register(1, 8'h32, 0);
     request_gap_max = 0;
+    check_first_window();
+
+    // Full pipelines and records on the response chain
+    for (int round = 0; round < 4; round++) reset_in_traffic(1'b0, round % 2 == 1);
 
     // Stale requests at every queue pointer
     // The reads fill the response path, so the writes behind them are still queued at the reset.
@@ -1830,6 +2024,46 @@ module cbc_tb;
     check_informative(2000);
   endtask
 
+  // Compute reset, with the fabric reset if both is set, at a random point of a window while
+  // samples stream, or while the window's records and a read answer are on the response chain
+  task automatic reset_in_traffic(bit both, bit at_records);
+    int id;
+    configure_block(3, 10);
+    out_ready_mode = 1;
+    start_samples(3 * 1024, 0);
+    if (at_records) begin
+      longint window_seen = window_count;
+      while (window_count == window_seen) @(posedge clk);
+      while (cycle < last_window_end_arrival + 12) @(posedge clk);
+      send_random_read(REG_COMMAND);
+      while (cycle < last_window_end_arrival + 20 + random_below(30)) @(posedge clk);
+    end else begin
+      wait_cycles(100 + random_below(800));
+    end
+    fork
+      pulse_compute_reset();
+      if (both) pulse_fabric_reset();
+    join_none
+    send_read(TARGET_TOP, TOP_ID, id);
+    wait_idle(20000);
+    out_ready_mode = 0;
+    check_first_window();
+  endtask
+
+  // The first window after a compute reset, at reset settings with the converted samples at 0,
+  // must dump sums of 0 in every channel
+  task automatic check_first_window();
+    int id;
+    if (window_count != 0 || window_position != 0) fail("first window check after other windows");
+    quiet_codes = 1'b1;
+    run_samples(1024, 0);
+    quiet_codes = 1'b0;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int channel = 0; channel < CHANNELS; channel++) send_read(tile, (channel << 4) | REG_ERROR, id);
+    wait_idle(20000);
+    expect_register(TARGET_TOP, TOP_WINDOW_COUNT, 1);
+  endtask
+
   // Fabric reset alone, with the compute side running on untouched
   task automatic run_reset_fabric();
     int id;
@@ -1845,7 +2079,7 @@ module cbc_tb;
     out_ready_mode = 1;
     for (int j = 0; j < BLOCK_CHANNELS; j++) begin
       if (random_below(2) == 0) write_register(j / CHANNELS, ((j % CHANNELS) << 4) | REG_NCO_OFFSET, 32'(random_below(1 << 24)));
-      else send_read(random_below(TILES), (random_below(CHANNELS) << 4) | REG_NCO_OFFSET, id);
+      else send_random_read(REG_NCO_OFFSET);
     end
     wait_cycles(200 + random_below(300));
     pulse_fabric_reset();
@@ -1957,9 +2191,11 @@ module cbc_tb;
     end
     out_ready_mode = 0;
 
+    for (int round = 0; round < 2; round++) reset_in_traffic(1'b1, round == 1);
+
     configure_block(0, 10);
     run_samples(2 * 1024, 0);
-    expect_register(TARGET_TOP, TOP_WINDOW_COUNT, 2);
+    expect_register(TARGET_TOP, TOP_WINDOW_COUNT, 32'(window_count));
     check_informative(1000);
   endtask
 
@@ -1981,7 +2217,10 @@ module cbc_tb;
       case (random_below(8))
         0: address = random_below(1 << 16);
         1: address = 8'h70 | random_below(16);
-        default: address = (random_below(8) << 4) | random_below(8);
+        default: begin
+          address = random_below(8) << 4;
+          address |= random_below(8);
+        end
       endcase
     end
     // Fields whose writes clamp get values inside the field, where the rule is plain
@@ -1990,11 +2229,6 @@ module cbc_tb;
     if (target == TARGET_TOP && address == TOP_WINDOW_LOG2) data = random_below(32);
 
     if (choice < 45) begin
-      if (target != TARGET_TOP && (address & 8'h0F) == REG_START_WINDOW && (address >> 4) < CHANNELS) begin
-        bit any_running = 1'b0;
-        for (int tile = 0; tile < TILES; tile++) if (run_use[tile] || tile_value[tile][SHARED][REG_CONTROL][0]) any_running = 1'b1;
-        if (any_running) return;
-      end
       if (target == TARGET_TOP && address == TOP_CAPTURE && random_below(3) != 0) return;
       write_register(target, address, data);
     end else if (choice < 90) begin
@@ -2040,6 +2274,7 @@ module cbc_tb;
   endtask
 
   task automatic run_random();
+    int extra;
     set_tones(1500);
     scan_in = 5'(random_below(32));
     configure_block(2, 10);
@@ -2051,11 +2286,13 @@ module cbc_tb;
       wait_idle(40000);
       if (top_value[TOP_WINDOW_LOG2] != 10) write_register(TARGET_TOP, TOP_WINDOW_LOG2, 10);
       if (round % 6 == 5) adc_inject_lost = 1'b1;
-      run_samples(samples_to_window_end() + 1024 * random_below(2), random_below(2));
+      extra = 1024 * random_below(2);
+      run_samples(samples_to_window_end() + extra, random_below(2));
       scan_in = 5'(random_below(32));
     end
     out_ready_mode = 0;
     request_gap_max = 0;
+    $display("%0d channels started or stopped by START_WINDOW writes", start_window_switches);
     run_range_boundaries();
     expect_register(TARGET_TOP, TOP_WINDOW_COUNT, 32'(window_count));
     check_informative(1000);
