@@ -59,7 +59,7 @@ integration-doc:
 # Floorplan and scan targets of the placed tile, and the top's outline
 checks: tile-check top-outline-check
 
-CI_STEPS := model-test cases-check function tile-place checks tile-equiv early
+CI_STEPS := model-test cases-check function bench-random-start tile-place checks tile-equiv early
 
 # Make stops at the first failing step, so reaching the end means all passed.
 ci: $(CI_STEPS)

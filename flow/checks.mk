@@ -37,7 +37,7 @@ CHECK_NETLIST_SOURCES = $(CHECK_TOP_LAYOUT).v $(CHECK_TILE_LAYOUT).v $(CHECK_CEL
 # in the block's sign-off configuration, which judges them from the workload
 # run. No target here repeats them.
 SIGNOFF_CHECKS := check-utilization check-clocks flat-timing xcheck-rtl xcheck-netlist \
-	scan-shift-tile scan-shift-top ir-split antenna-strict
+	scan-shift-tile scan-shift-top ir-split antenna-strict bench-random-start
 
 .PHONY: signoff-checks $(SIGNOFF_CHECKS)
 

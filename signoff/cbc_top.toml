@@ -115,3 +115,10 @@ name = "xcheck_no_reset"
 build = '''sed -i "0,/next_channel <= '0;/s//next_channel <= next_channel;/" rtl/tile/cbc_dac_slot.sv'''
 command = "make xcheck-rtl"
 says = "FAIL xcheck rtl"
+
+# Resets from random register contents: the demodulator's sum keeps its value over reset
+[[fault]]
+name = "random_start_sum_kept"
+build = """sed -i "0,/      sum <= '0;/s//      sum <= sum;/" rtl/tile/cbc_tag_demod.sv"""
+command = "make bench-random-start BENCH_RANDOM_RUNS=reset_compute BENCH_RANDOM_SEEDS=1"
+says = "FAIL reset_compute seed 1"
