@@ -199,3 +199,76 @@ Second review
      - Each chain ends in a rising-edge scan flip-flop of the top in the
        strip above tile 5, which drives ``scan_out``.
      - Shift-mode timing of ``scan_out`` on the routed block: passes.
+
+Closure
+-------
+
+These cases were found after both levels first signed off, by rereading
+the requirements against the layout, the checks and the bench. They
+changed the floorplan, the bench, the documents or the checks, never the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - The notch started 65.5 um above the tiles, so the strip took a band
+       5.5 um tall of the serializer's corner. The floorplan check asked for
+       the notch at or above 60 um, the wrong way round, and passed.
+     - medium
+     - Notch at the last track at or below 60 um (59.64 um). The strip keeps
+       the rows whose top rail clears the notch by its via stack's reach and
+       TopMetal1's spacing (14 rows), and the grid stage fails on a strip
+       rail without a stack. The check wants at most 60 um.
+     - Run 7, and the outline check in CI, which failed on the old outline.
+   * - C2
+     - A lost reset showed in no run. The bench's resets fell where the
+       flip-flops in question held 0, and its only start state was the
+       simulator's, so five mutants of the tile survived.
+     - medium
+     - Resets at random points in sample and response traffic, a read in
+       the first cycle after each reset, the DAC bus checked from the
+       release, a first-window check, and the reset runs from random
+       register contents in the simulator. Four survivors are shown to
+       change nothing at the ports (bench README).
+     - Bench runs ``reset_compute`` and ``reset_both``, and
+       ``bench-random-start`` in CI and ``make signoff``.
+   * - C3
+     - A read of ``COMMAND`` taken in the cycle of the phase loop's update
+       had no stated outcome, and nothing tested the last-channel compare
+       that starts a tile's records.
+     - low
+     - The interface states that such a read returns the value from before
+       the update, and the specification when a tile's records leave. A
+       directed case races reads of channels 4 and 5 against the update.
+     - Bench run ``reads_during_records``.
+   * - C4
+     - ``START_WINDOW`` and the window length written while windows run were
+       untested, and the latency figure came only from windows without a
+       change.
+     - low
+     - The bench checks the started state against the register at each
+       window end. The workload stops, starts and lengthens windows mid-run,
+       so the latency figure covers them.
+     - Bench runs ``workload``, ``alignment`` and ``random``.
+   * - C5
+     - The tile's typical view was compared with flat timing only by hand,
+       and the stricter antenna deck was run on an earlier GDS only.
+     - low
+     - Both are in ``make signoff``. No gate of either level reaches an
+       antenna ratio of 200, before or after the notch moved.
+     - Run 8.
+   * - C6
+     - The block's SDC sources a helper of the sign-off installation and
+       computes its port budgets in the session, which the chip's owner
+       cannot run.
+     - medium
+     - The hand-off SDC of each mode is written with every number resolved
+       and checked in fresh timer sessions against the sign-off's slacks.
+     - ``make handoff-timing``, in ``make signoff``.
