@@ -60,6 +60,9 @@ $(HANDOFF_TILE)/cbc_tile.lef: FORCE
 $(HANDOFF_TILE)/cbc_tile.v: FORCE
 	$(call handoff_copy,$(TILE_BUILD)/final.v)
 
+$(HANDOFF_TILE)/scan_chains.txt: FORCE
+	$(call handoff_copy,$(TILE_BUILD)/scan_chains.txt)
+
 $(HANDOFF_TILE)/cbc_tile_%.lib: FORCE
 	$(call handoff_copy,$(TILE_BUILD)/cbc_tile_$*.lib)
 
@@ -85,6 +88,7 @@ $(HANDOFF_TILE)/cbc_tile_%.sdc: $(HANDOFF_WORK)/tile_constraints_%.sha
 		|| { tail -n 20 $(HANDOFF_WORK)/tile_constraints_$*.log; rm -f $@; exit 1; }
 
 HANDOFF_TILE_FILES := $(HANDOFF_TILE)/cbc_tile.gds $(HANDOFF_TILE)/cbc_tile.lef $(HANDOFF_TILE)/cbc_tile.v \
+	$(HANDOFF_TILE)/scan_chains.txt \
 	$(HANDOFF_TILE_LIBERTY) $(HANDOFF_TILE_SPEF) $(HANDOFF_TILE_SDC)
 
 # Block: layout with the tiles merged, netlist, parasitics and constraints
@@ -96,6 +100,9 @@ $(HANDOFF_TOP)/cbc_top.gds: FORCE
 
 $(HANDOFF_TOP)/cbc_top.v: FORCE
 	$(call handoff_copy,$(TOP_RESULTS)/final.v)
+
+$(HANDOFF_TOP)/scan_chains.txt: FORCE
+	$(call handoff_copy,$(TOP_RESULTS)/scan_chains.txt)
 
 # Parasitics by OpenRCX on the routed DEF, as the tile's views are extracted
 $(HANDOFF_WORK)/top_extract.sha: $(HANDOFF_TILE)/cbc_tile.lef FORCE
@@ -119,7 +126,8 @@ $(HANDOFF_TOP)/cbc_top_%.sdc: $(HANDOFF_WORK)/top_constraints_%.sha
 		$(PNR_RUN) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/top_constraints_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/top_constraints_$*.log; rm -f $@; exit 1; }
 
-HANDOFF_TOP_FILES := $(HANDOFF_TOP)/cbc_top.gds $(HANDOFF_TOP)/cbc_top.v $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_SDC)
+HANDOFF_TOP_FILES := $(HANDOFF_TOP)/cbc_top.gds $(HANDOFF_TOP)/cbc_top.v $(HANDOFF_TOP)/scan_chains.txt \
+	$(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_SDC)
 
 # Manifests
 HANDOFF_NOTE_RC := Parasitics: OpenRCX on the routed DEF with IHP_rcx_patterns.rules of the flow scripts' ihp-sg13g2 platform. \
@@ -133,7 +141,7 @@ $(HANDOFF_TILE)/MANIFEST.txt: $(HANDOFF_TILE_FILES) FORCE
 		--note "$(HANDOFF_NOTE_RC)" \
 		--note "Liberty views: written by the tile flow from the routed tile and its own parasitics, with the cells of the kit's libs.ref. Constraints: cbc_tile_MODE_fast.sdc is for the fast corner, cbc_tile_MODE_slow.sdc for slow and typical." \
 		--view GDS=$(HANDOFF_TILE)/cbc_tile.gds --view "LEF abstract=$(HANDOFF_TILE)/cbc_tile.lef" \
-		--view "routed netlist=$(HANDOFF_TILE)/cbc_tile.v" \
+		--view "routed netlist=$(HANDOFF_TILE)/cbc_tile.v" --view "scan chains=$(HANDOFF_TILE)/scan_chains.txt" \
 		$(foreach corner,$(HANDOFF_CORNERS),--view "Liberty $(corner)=$(HANDOFF_TILE)/cbc_tile_$(corner).lib") \
 		$(foreach corner,$(HANDOFF_CORNERS),--view "SPEF $(corner)=$(HANDOFF_TILE)/cbc_tile_$(corner).spef") \
 		$(foreach file,$(HANDOFF_TILE_SDC),--view "SDC $(subst _, ,$(patsubst cbc_tile_%.sdc,%,$(notdir $(file))))=$(file)")
@@ -145,6 +153,7 @@ $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_TOP_FILES) FORCE
 		--note "$(HANDOFF_NOTE_RC)" \
 		--note "Constraints: one file a mode for every corner. The port budgets count from the clock arrival at a reference register, which the header of each file names with its arrival and the mean at each corner." \
 		--view "GDS, tiles merged=$(HANDOFF_TOP)/cbc_top.gds" --view "routed netlist=$(HANDOFF_TOP)/cbc_top.v" \
+		--view "scan chains=$(HANDOFF_TOP)/scan_chains.txt" \
 		$(foreach corner,$(HANDOFF_CORNERS),--view "SPEF $(corner)=$(HANDOFF_TOP)/cbc_top_$(corner).spef") \
 		$(foreach mode,$(HANDOFF_MODES),--view "SDC $(mode)=$(HANDOFF_TOP)/cbc_top_$(mode).sdc")
 
