@@ -173,7 +173,7 @@ after every addition:
 
 The window's last sample is added, the result is dumped to the phase loop,
 and the sum starts again at 0 with the next sample. At full scale
-(|y| = 32768, |SINE| = 2047) a 2^16-sample window reaches 2^42 and saturates.
+(``|y|`` = 32768, ``|SINE|`` = 2047) a 2^16-sample window reaches 2^42 and saturates.
 
 Phase loop
 ~~~~~~~~~~
@@ -193,7 +193,7 @@ c with dump S of window w:
    COMMAND = t                                  fits 16 bits
 
 The update applies only if the channel was started during window w (see the
-DAC slot below). ``ERROR`` takes e in every window. Because |d| is at most
+DAC slot below). ``ERROR`` takes e in every window. Because ``|d|`` is at most
 4096 and the range is at least 4096 wide (``RANGE`` is at least 2048), one
 step of 4096 always brings t back into [-``RANGE``, ``RANGE``].
 
