@@ -110,6 +110,47 @@ repair to come. Area is standard-cell area in um2.
      - 0
      - 0
      - 182,861 and 4 SRAMs
+   * - 7
+     - top
+     - ``0c10a89``
+     - notch at the serializer's corner, routed and run whole (all but
+       ``record`` and a bench in change pass)
+     - +0.855
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 184,989 and 4 SRAMs
+   * - 8
+     - own checks
+     - ``083a742`` and changes
+     - every own check seen failing on a planted input
+     -
+     -
+     -
+     -
+     -
+     - typical view 2.6 ps from flat, no antenna ratio of 200
+   * - 9
+     - tile
+     - ``3a06a4e``
+     - clean make signoff (SIGNOFF PASS)
+     - +0.384
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 375,194
+   * - 9
+     - top
+     - ``3a06a4e``
+     - clean make signoff (record only failed, then recorded: SIGNOFF PASS)
+     - +0.855
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 184,989 and 4 SRAMs
 
 Each run that decided something has a record beside this table, under its
 run number: "Run 1: first placement of both levels", "Run 2: registered
@@ -118,4 +159,7 @@ sine index in the demodulator", "Run 3: the tile routed and signed off",
 signed off", which also covers run 6, the same result from a clean
 ``make signoff``. The sign-off figures of run 5 are recorded in signoff.csv
 beside this table, which the sign-off command holds later runs to, and run 6
-stayed within them.
+stayed within them. "Run 7: the notch lowered to the serializer's corner",
+"Run 8: the project's own checks seen failing" and "Run 9: both levels
+from a clean checkout after the closure work" follow; the figures of run 9
+are the ones now recorded in signoff.csv.
