@@ -23,33 +23,47 @@ tables follow the layout when it changes.
 What is handed over
 -------------------
 
+``make handoff`` writes the views into ``build/handoff/``, one folder a
+level, from the same databases that ``make signoff`` judges. Each folder
+has a ``MANIFEST.txt`` that names the commit, the corners (process,
+voltage, temperature and RC scaling), the Liberty files used, and the
+checksum of every view.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
-     - made by
+     - ``cbc_tile``
+     - ``cbc_top``
    * - GDS
-     - tile and block
-     - ``make`` (the tile's GDS is merged into the block's)
+     - the routed tile
+     - the block with the six tiles merged
    * - LEF abstract
-     - tile
-     - the tile flow, from the routed tile
-   * - Liberty at slow, typical and fast
-     - tile
-     - the tile flow, one corner a session, functional mode
-   * - netlist, SPEF at each corner
-     - block
-     - the block flow and the sign-off's extraction
-   * - SDC by mode
-     - block
-     - the block's constraints (functional and scan shift)
+     - yes
+     - no
+   * - Liberty, slow, typical and fast
+     - written by the tile flow, one corner a session
+     - no
+   * - routed netlist
+     - yes
+     - yes
+   * - SPEF, slow, typical and fast
+     - the tile's own, as its views were written
+     - OpenRCX on the routed DEF, capacitance scaled by 1.12, 1 and 0.88
+   * - SDC
+     - a functional and a shift file for the fast corner and for slow and
+       typical, since the hold budget on the hop outputs follows the corner
+     - one file a mode for every corner
    * - scan chain lists
-     - tile and block
-     - the stitching stage of each level's flow
+     - the stitching stage's list
+     - the stitching stage's list
 
-The views are rebuilt from the checkout by make and are not committed. The
-README says which of them have been built and signed off.
+The SDC files need nothing from this repository or the sign-off
+installation. Each port budget counts from the clock arrival at a named
+reference register, the register closest to the mean arrival over the
+three corners, which each file's header gives. ``make handoff-timing``
+times each level from these files alone, one mode and corner a session,
+and compares setup and hold with the sign-off run (within 5 ps).
 
 Outline
 -------
