@@ -358,6 +358,9 @@ Figures and runs
    :start-after: .. begin: provenance
    :end-before: .. end: provenance
 
+In the runs table these are the whole runs with ``--record`` of run 9, on
+the clean build of commit ``3a06a4e``, whose layout run 7 first made.
+
 .. list-table::
    :header-rows: 1
 
