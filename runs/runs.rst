@@ -151,6 +151,28 @@ repair to come. Area is standard-cell area in um2.
      - 0
      - 0
      - 184,989 and 4 SRAMs
+   * - 10
+     - tile
+     - ``922e538``
+     - release run: clean make signoff, make handoff, ``--release``
+       (SIGNOFF PASS)
+     - +0.384
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 375,194
+   * - 10
+     - top
+     - ``922e538``
+     - release run: clean make signoff, make handoff, ``--release``
+       (SIGNOFF PASS)
+     - +0.855
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 184,989 and 4 SRAMs
 
 Each run that decided something has a record beside this table, under its
 run number: "Run 1: first placement of both levels", "Run 2: registered
@@ -162,4 +184,5 @@ beside this table, which the sign-off command holds later runs to, and run 6
 stayed within them. "Run 7: the notch lowered to the serializer's corner",
 "Run 8: the project's own checks seen failing" and "Run 9: both levels
 from a clean checkout after the closure work" follow; the figures of run 9
-are the ones now recorded in signoff.csv.
+are the ones now recorded in signoff.csv. "Run 10: the release run of 1.0"
+repeated run 9 from the release commit and stayed on those figures.

@@ -1,0 +1,32 @@
+Run 10: the release run of 1.0
+==============================
+
+Commit ``922e538`` was cloned beside the locked limits, so that the
+sign-off's ``lock`` check compared them, with ``build/`` a new empty folder.
+In that clone ``make signoff``, ``make handoff`` and then
+``signoff run --release`` on each level ran one after the other, from
+21:08 to 21:59 on 8 threads at most. The excerpt is in
+``release_run10.txt`` beside this record.
+
+.. code-block:: text
+
+   SIGNOFF PASS cbc_tile: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS cbc_top: 32 passed; not applicable: frozen, rebuilt
+   PASS sign-off checks: 10 of 10
+   PASS cbc_tile hand-off timing: 30 slacks compared with build/signoff/tile_full/report.json, 0 beyond 5 ps or missing
+   PASS cbc_top hand-off timing: 30 slacks compared with build/signoff/top_full/report.json, 0 beyond 5 ps or missing
+   make signoff exit 0
+   SIGNOFF PASS cbc_tile: 30 passed; not applicable: frozen, macros, rebuilt, levels      (--release)
+   SIGNOFF PASS cbc_top: 32 passed; not applicable: frozen, rebuilt                       (--release)
+
+Every figure of both sign-off runs equals the one recorded from run 9 in
+``signoff.csv`` (the block's power to the last digit kept there), so the
+layouts rebuilt from the checkout are the same. The block's floorplan
+check, the TopMetal2 check and all ten own checks passed, with the same
+figures as in run 9. ``make handoff`` after ``make signoff`` remade only
+the manifests.
+
+At a release of over 10,000 cells the sign-off leaves out the kit's extra
+DRC rules (it says so in a note of the tile's release run). Both levels'
+``make signoff`` runs, which are not release runs, ran them, and they
+passed. Nothing else was left out, and no check stands on the pending list.
