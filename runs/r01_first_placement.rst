@@ -32,4 +32,4 @@ Not checked at this stage: routing, antennas, DRC, LVS and drop. The top was
 timed with timing views written from the placed tile, one mode and corner a
 session.
 
-.. image:: top_placed.png
+.. image:: top_placed_run1.png

@@ -73,4 +73,4 @@ present when make started; commit ``c2d37ca`` fixed that. Not run here: the kit'
 antenna deck, which was run once on an earlier GDS of the block and found
 nothing, and a typical-corner comparison of the views.
 
-.. image:: top_routed.png
+.. image:: top_routed_run5.png

@@ -75,7 +75,12 @@ Before and after
 
 The tile did not change: its layout, views and figures are those of run 6.
 The pictures ``top_placed.png`` and ``top_routed.png`` are of this layout
-(the same DEF as run 7's).
+(the same DEF as run 7's), drawn from the DEF by ``flow/top/picture.tcl``
+and reduced to 900 pixels wide with ImageMagick (``convert -resize 900x
+-colors 256``). The pictures of runs 1 and 5 are kept beside them under
+those run numbers.
+
+.. image:: top_routed.png
 
 Not run here: ``make handoff`` as a target of its own (the hand-off files
 were made by the hand-off timing check inside ``make signoff``, and once
