@@ -1,4 +1,4 @@
-# Flat timing of the block at one corner and mode (CORNER, MODE), and in func mode the tile's Liberty view against it
+# Flat timing of the block at one corner and mode (CORNER, MODE), and the tile's Liberty view against it
 
 set view_difference_max 0.050
 
@@ -78,9 +78,7 @@ proc main {} {
 
     # Inputs
     set names {TILE_NETLIST TILE_SPEF TOP_NETLIST TOP_SPEF}
-    if {$mode eq "func"} {
-        lappend names TILE_VIEW
-    }
+    lappend names TILE_VIEW
     foreach name $names {
         if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
             error "missing $name [expr {[info exists ::env($name)] ? $::env($name) : ""}]"
@@ -93,14 +91,12 @@ proc main {} {
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_suffix.lib
 
     # Top with the tile's Liberty view
-    if {$mode eq "func"} {
-        read_liberty $::env(TILE_VIEW)
-        read_verilog $::env(TOP_NETLIST)
-        link_design cbc_top
-        load_constraints
-        read_spef $::env(TOP_SPEF)
-        set view_slacks [boundary_slacks [tile_instances]]
-    }
+    read_liberty $::env(TILE_VIEW)
+    read_verilog $::env(TOP_NETLIST)
+    link_design cbc_top
+    load_constraints
+    read_spef $::env(TOP_SPEF)
+    set view_slacks [boundary_slacks [tile_instances]]
 
     # Flat block. Timers differ in whether a module or a Liberty cell of
     # the same name wins a link, so the tile's module is renamed in copies
@@ -150,9 +146,6 @@ proc main {} {
             $mode $corner $check $slack [get_full_name [get_property $worst startpoint]] \
             [get_full_name [get_property $worst endpoint]] $total [llength $failing]]
     }
-    if {$mode ne "func"} {
-        return
-    }
 
     # Views against flat, pin by pin
     set flat_slacks [boundary_slacks $tiles]
@@ -189,7 +182,7 @@ proc main {} {
     }]
 
     # Every compared pin, for a look at where the view departs
-    set table [open [file join $::env(WORK_DIR) views_$corner.tsv] w]
+    set table [open [file join $::env(WORK_DIR) views_${mode}_$corner.tsv] w]
     puts $table "pin\tcheck\tview_ns\tflat_ns"
     dict for {key flat} $flat_slacks {
         if {[dict exists $view_slacks $key]} {
@@ -201,26 +194,26 @@ proc main {} {
 
     if {$worst_key ne ""} {
         lassign $worst_key pin delay
-        puts [format "INFO views %s: worst at %s (%s), view %.3f ns, flat %.3f ns" $corner $pin \
+        puts [format "INFO views %s %s: worst at %s (%s), view %.3f ns, flat %.3f ns" $corner $mode $pin \
             [dict get {max setup min hold} $delay] [dict get $view_slacks $worst_key] [dict get $flat_slacks $worst_key]]
     }
     foreach delay {max min} {
         if {[dict get $counts $delay]} {
-            puts [format "INFO views %s: mean %s slack of the view less the flat one %+.1f ps over %d pins" $corner \
+            puts [format "INFO views %s %s: mean %s slack of the view less the flat one %+.1f ps over %d pins" $corner $mode \
                 [dict get {max setup min hold} $delay] \
                 [expr {1000 * [dict get $offsets $delay] / [dict get $counts $delay]}] [dict get $counts $delay]]
         }
     }
     judge [expr {$compared > 0 && $worst_difference <= $::view_difference_max}] \
-        [format "views %s func: worst difference %.1f ps over %d crossing paths, %d beyond the limit of %.0f ps" \
-            $corner [expr {1000 * $worst_difference}] $compared $beyond [expr {1000 * $::view_difference_max}]]
+        [format "views %s %s: worst difference %.1f ps over %d crossing paths, %d beyond the limit of %.0f ps" \
+            $corner $mode [expr {1000 * $worst_difference}] $compared $beyond [expr {1000 * $::view_difference_max}]]
     judge [expr {![llength $unmatched]}] \
-        "views $corner func: [llength $unmatched] crossing paths have no arc in the view [lrange $unmatched 0 3]"
+        "views $corner $mode: [llength $unmatched] crossing paths have no arc in the view [lrange $unmatched 0 3]"
 
     # A check of the view with no flat path only adds pessimism at the top,
     # such as a scan pin that case analysis turns off in func mode.
     if {[llength $view_only]} {
-        puts "INFO views $corner: [llength $view_only] checks of the view have no flat path, such as [lrange $view_only 0 1]"
+        puts "INFO views $corner $mode: [llength $view_only] checks of the view have no flat path, such as [lrange $view_only 0 1]"
     }
 }
 
