@@ -134,4 +134,7 @@ Known limitations and open items
   than the typical corner or with glitches, dynamic drop and
   electromigration, and the resistance of the TopMetal2 straps themselves
   (the static drop holds them ideal).
-* Shift mode has no comparison of the tile's views with flat timing.
+* At the release, the tile's views were compared with flat timing in
+  functional mode only. The comparison in scan shift mode was added after
+  it and run by hand on the release build: 12.6, 13.4 and 13.7 ps at slow,
+  typical and fast (runs, run 10).

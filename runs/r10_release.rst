@@ -30,3 +30,32 @@ At a release of over 10,000 cells the sign-off leaves out the kit's extra
 DRC rules (it says so in a note of the tile's release run). Both levels'
 ``make signoff`` runs, which are not release runs, ran them, and they
 passed. Nothing else was left out, and no check stands on the pending list.
+
+After the release
+-----------------
+
+The tile's views had been compared with flat timing in functional mode
+only, although the scan hops between tiles also cross a tile boundary.
+``scripts/flat_timing.tcl`` now compares them in scan shift mode as well,
+in every session that ``make signoff`` already runs. It was run by hand on
+the layouts, parasitics and views of run 10, with the same timer settings
+as in make (``TIMING_HOOK``):
+
+.. code-block:: text
+
+   PASS views slow shift: worst difference 12.6 ps over 2452 crossing paths, 0 beyond the limit of 50 ps
+   PASS views typ shift: worst difference 13.4 ps over 2452 crossing paths, 0 beyond the limit of 50 ps
+   PASS views fast shift: worst difference 13.7 ps over 2452 crossing paths, 0 beyond the limit of 50 ps
+
+The worst pin is a ``scan_out`` setup check of tile 0 at every corner, with
+the view about 13 ps pessimistic. The functional figures stayed at 6.9, 2.7
+and 1.7 ps. With the tile's slow view altered so that the delay tables of
+``scan_out[2]`` were 1.5 times their value, the shift comparison failed::
+
+   FAIL views slow shift: worst difference 605.3 ps over 2452 crossing paths, 22 beyond the limit of 50 ps
+
+Without the timer setting of ``TIMING_HOOK`` (inputs of one signal timed
+as switching together) the functional comparison read up to 180 ps and the
+shift one 42 ps, so the check must run through make, which sets it. This
+change is to a check only; the release's layouts, views and hand-off are
+unchanged, and no clean ``make signoff`` has run it yet.
