@@ -39,7 +39,8 @@ only, although the scan hops between tiles also cross a tile boundary.
 ``scripts/flat_timing.tcl`` now compares them in scan shift mode as well,
 in every session that ``make signoff`` already runs. It was run by hand on
 the layouts, parasitics and views of run 10, with the same timer settings
-as in make (``TIMING_HOOK``):
+as in make (``TIMING_HOOK``), and then as ``make flat-timing`` at commit
+``190bd55`` in the release clone, on the same build, with the same lines:
 
 .. code-block:: text
 
