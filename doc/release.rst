@@ -136,5 +136,6 @@ Known limitations and open items
   (the static drop holds them ideal).
 * At the release, the tile's views were compared with flat timing in
   functional mode only. The comparison in scan shift mode was added after
-  it and run by hand on the release build: 12.6, 13.4 and 13.7 ps at slow,
-  typical and fast (runs, run 10).
+  it: 12.6, 13.4 and 13.7 ps at slow, typical and fast, by hand on the
+  release build and again in run 11, a clean ``make signoff`` of commit
+  ``6dc7be8`` (runs, run 10).

@@ -59,4 +59,7 @@ Without the timer setting of ``TIMING_HOOK`` (inputs of one signal timed
 as switching together) the functional comparison read up to 180 ps and the
 shift one 42 ps, so the check must run through make, which sets it. This
 change is to a check only; the release's layouts, views and hand-off are
-unchanged, and no clean ``make signoff`` has run it yet.
+unchanged. Run 11, a clean ``make signoff`` of commit ``6dc7be8`` in a clone
+beside the locked limits (30 minutes), then gave ``SIGNOFF PASS`` on both
+levels, all ten own checks, the floorplan, TopMetal2 and hand-off timing
+checks, with the same shift-mode figures (``signoff_run11.txt``).

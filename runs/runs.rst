@@ -173,6 +173,17 @@ repair to come. Area is standard-cell area in um2.
      - 0
      - 0
      - 184,989 and 4 SRAMs
+   * - 11
+     - tile and top
+     - ``6dc7be8``
+     - clean make signoff with the shift-mode view comparison (SIGNOFF PASS
+       both)
+     - +0.384 / +0.855
+     - 0
+     - +0.034 / +0.092 (fast)
+     - 0
+     - 0
+     - as run 10
 
 Each run that decided something has a record beside this table, under its
 run number: "Run 1: first placement of both levels", "Run 2: registered
@@ -185,4 +196,7 @@ stayed within them. "Run 7: the notch lowered to the serializer's corner",
 "Run 8: the project's own checks seen failing" and "Run 9: both levels
 from a clean checkout after the closure work" follow; the figures of run 9
 are the ones now recorded in signoff.csv. "Run 10: the release run of 1.0"
-repeated run 9 from the release commit and stayed on those figures.
+repeated run 9 from the release commit and stayed on those figures. Run 11
+is a clean ``make signoff`` after the release, which added only the views'
+comparison in scan shift mode; its record is the last section of run 10's,
+and ``signoff_run11.txt`` holds its lines.
