@@ -45,18 +45,7 @@ proc spread {arrivals} {
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-# Both levels are timed in func mode with the tree propagated. The OCV
-# derates are removed, so latency and skew are those that the tree was
-# built to.
-proc load_constraints {sdc} {
-    set ::env(SIGNOFF_MODE) func
-    set ::env(SIGNOFF_CORNER) $::corner
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-    unset_timing_derate
-}
-
-source [file join [file dirname [info script]] tile_instances.tcl]
+source [file join [file dirname [info script]] block_timing.tcl]
 
 proc main {} {
     global corner kit cell_suffix sram_suffix
@@ -73,7 +62,7 @@ proc main {} {
 
     # Tile alone, from its clk pin
     link_design cbc_tile
-    load_constraints constraints/cbc_tile.sdc
+    load_clock_constraints constraints/cbc_tile.sdc $corner
     read_spef $::env(TILE_SPEF)
     lassign [flop_arrivals] arrivals unclocked
     if {![dict size $arrivals]} {
@@ -92,20 +81,8 @@ proc main {} {
     judge [expr {$late - $early <= $::tile_skew_max}] \
         [format "tile %s: skew %.3f ns (limit %.1f)" $corner [expr {$late - $early}] $::tile_skew_max]
 
-    # Flat block, from the clk port. The tile is read again because a link
-    # may use up the modules read before it.
-    read_verilog $::env(TILE_NETLIST)
-    read_verilog $::env(TOP_NETLIST)
-    link_design cbc_top
-    load_constraints constraints/cbc_top.sdc
-    read_spef $::env(TOP_SPEF)
-    set tiles [tile_instances]
-    if {[llength $tiles] != 6 || [llength [get_cells [lindex $tiles 0]/*]] < 1000} {
-        error "the flat netlist has [llength $tiles] tile instances, or they hold no cells"
-    }
-    foreach tile $tiles {
-        read_spef -path $tile $::env(TILE_SPEF)
-    }
+    # Flat block, from the clk port
+    set tiles [load_flat_block $corner $::env(TILE_NETLIST) $::env(TILE_SPEF) $::env(TOP_NETLIST) $::env(TOP_SPEF)]
     lassign [flop_arrivals] arrivals unclocked
     judge [expr {![llength $unclocked]}] \
         "block $corner: [dict size $arrivals] flip-flops clocked, [llength $unclocked] without a clock arrival [lrange $unclocked 0 2]"

@@ -71,7 +71,7 @@ proc boundary_slacks {tiles} {
     return $slacks
 }
 
-source [file join [file dirname [info script]] tile_instances.tcl]
+source [file join [file dirname [info script]] block_timing.tcl]
 
 proc main {} {
     global corner mode kit cell_suffix sram_suffix

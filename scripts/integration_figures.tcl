@@ -5,7 +5,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
-source [file join [file dirname [info script]] tile_instances.tcl]
+source [file join [file dirname [info script]] block_timing.tcl]
 
 proc figure {name value} {
     puts $::figures [format "%s %s" $name $value]
@@ -82,26 +82,10 @@ proc main {} {
     }
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_suffix.lib
-    read_verilog $::env(TILE_NETLIST)
-    read_verilog $::env(TOP_NETLIST)
-    link_design cbc_top
 
-    # Loaded as the clock check loads the block: func mode, clocks
-    # propagated and the OCV derates removed, so the arrivals are the
-    # nominal ones that the tree was built to.
-    set ::env(SIGNOFF_MODE) func
-    set ::env(SIGNOFF_CORNER) $corner
-    read_sdc constraints/cbc_top.sdc
-    set_propagated_clock [all_clocks]
-    unset_timing_derate
-    read_spef $::env(TOP_SPEF)
-    set tiles [tile_instances]
-    if {[llength $tiles] != 6} {
-        error "the flat netlist has [llength $tiles] tile instances, not 6"
-    }
-    foreach tile $tiles {
-        read_spef -path $tile $::env(TILE_SPEF)
-    }
+    # Loaded as the clock check loads the block, so the arrivals are the
+    # nominal ones that the tree was built to
+    set tiles [load_flat_block $corner $::env(TILE_NETLIST) $::env(TILE_SPEF) $::env(TOP_NETLIST) $::env(TOP_SPEF)]
 
     set ::figures [open $::env(FIGURES) w]
     figure corner $corner
