@@ -401,10 +401,20 @@ Top registers (target 8)
      - read
      - 0
      - index of the first window that used the last commit's settings
+   * - 0x7
+     - ``DAC_SAFE``
+     - read/write, release 1.1 on
+     - 0
+     - bits 15 to 0 the safe word (signed), bit 16 ``hold``; other bits
+       read 0
 
 A read of a shadowed register returns the written value, which may not be in
 use yet. ``WINDOW_COUNT`` and ``LOAD_WINDOW`` are 32 bits wide. Writing
 ``CAPTURE`` with bit 0 clear does nothing.
+
+Release 1.0 has no ``DAC_SAFE``: there address 0x7 is absent, so a read
+of it is errored and a write is dropped. From release 1.1 on the first
+absent top address is 0x8.
 
 Tile registers (targets 0 to 5, and 15 for writes)
 --------------------------------------------------
@@ -531,6 +541,15 @@ Where requests meet
    * - a write to a shadowed register between a commit and its load
      - the load takes the value written last before the marker reaches the
        register's level
+   * - a write of ``DAC_SAFE`` and a frame's decision edge (u - 2) in the
+       same cycle (release 1.1)
+     - the register is written at that edge, so the frame follows the
+       written value
+   * - two writes of ``DAC_SAFE`` within one frame (release 1.1)
+     - the next frame follows the value that stands after its decision
+       edge; a value overwritten before that edge never reaches the bus
+   * - a read of ``DAC_SAFE`` behind a write of it (release 1.1)
+     - the read returns the written value
    * - a commit while another is pending
      - the two are served by one load, unless the second reaches the front
        end in the cycle of the window end that serves the first; it then
@@ -553,6 +572,62 @@ then set. The samples are those that the front end sends to tile 0.
 A record is 32 bits: the error in bits 31 to 16 (the scaled error saturated
 to 16 bits) and the command after the window's update in bits 15 to 0.
 
+DAC safe word (release 1.1)
+---------------------------
+
+``DAC_SAFE`` lets the laser's interlock park every DAC output at a
+programmed word while the block keeps running. While hold is in effect in
+functional mode, every lane's ``dac_word`` carries the held word.
+``dac_channel`` and ``dac_frame`` run on unchanged, and the phase loops go
+on integrating, so the commands are current when hold ends.
+
+A frame is the six cycles that start with a cycle in which ``dac_frame`` is
+high. Hold starts and ends only at a frame's first cycle, so every frame on
+the bus is wholly held or wholly live, and all its held words are equal.
+Whether a frame is held, and its word, are taken from ``DAC_SAFE`` as it
+stands after edge u - 2, where u is the edge from which the frame's first
+words are shown. Bit 16 decides hold and bits 15 to 0 give the word. A new
+safe word written during hold therefore applies from the next frame that
+starts at least two edges after the write, and so does clearing bit 16.
+
+Seen from ``cfg_in``, with no request ahead of the write in the bridge and
+no flush in the 63 cycles before it, the first held frame starts at most 12
+cycles of ``clk`` after the rising edge of ``fabric_clk`` at which
+``cfg_in`` takes the write's data word. The same bound holds for a write
+that ends hold or changes the word. A request ahead of the write adds the
+time that the bridge takes to serve it (Requests: one request is served at
+a time, in order):
+
+* a write or a commit adds a few cycles;
+* a read adds the time until both its answer words are in the response
+  queue, which for a tile register can be about 60 cycles, and longer while
+  the queue has fewer than two free places;
+* a readback adds the time until its last word is in the response queue.
+  The queue holds eight words and drains one word a ``fabric_clk`` cycle
+  while ``cfg_out_ready`` is high, so a readback of n words adds about
+  n - 8 fabric cycles, plus every fabric cycle in which ``cfg_out_ready``
+  is low.
+
+Because requests stay in order, a read of ``DAC_SAFE`` sent after the write
+returns the written value, and its answer leaves the bridge only after the
+register has been written. The answer may come back before the first held
+frame starts, by up to seven cycles of ``clk``.
+
+A compute reset clears ``DAC_SAFE`` at once. If hold was in effect, the
+lanes keep the held word until the first frame that starts at edge r + 11
+or later, where r is the first rising edge of ``clk`` after ``rst_n``
+rises, and from that frame on they carry the word that the reset gives
+(0, see Timing seen at the ports). The live words computed before the
+reset, which the gather still holds for several cycles after it, never
+reach the bus. If hold was not in effect, the bus behaves as in release
+1.0. A write of ``DAC_SAFE`` that has not reached the register when the
+reset comes is lost like any request (Resets). A fabric reset alone leaves
+``DAC_SAFE`` and the held state as they are.
+
+In test mode the DAC ports carry scan data as in release 1.0. ``DAC_SAFE``
+and the held state are scan flip-flops, so a shift does not keep them, and
+a compute reset is needed before functional mode is used again.
+
 Resets
 ------
 
@@ -574,6 +649,8 @@ in its own domain. Both clocks must run while a reset is asserted.
        without an answer, and ``cfg_in_ready`` is low from at most 3
        fabric cycles after ``rst_n`` falls until at most 4 fabric cycles
        after it rises. A word already offered on ``cfg_out`` stays.
+       From release 1.1 on it also clears ``DAC_SAFE``, and a hold in
+       effect ends as DAC safe word gives.
    * - ``fabric_rst_n``
      - 4 cycles of ``fabric_clk`` and 8 of ``clk``
      - Resets the fabric side of the bridge: ``cfg_in_ready`` and

@@ -274,6 +274,23 @@ inner corner), then lane k is delayed by 5 - k cycles, then it is
 registered at the notch edge. All six lanes therefore show the same channel
 under ``dac_frame``.
 
+From release 1.1 on, the gather also parks the bus at the safe word
+(Rincara-CBC interface, DAC safe word). ``DAC_SAFE`` stands in the top's
+register bank beside the other top registers. At the notch edge, beside
+the DAC output registers, a hold register and a 16-bit held word load from
+it at the edge before a frame's first word is registered. That edge is found
+from lane 0's last delay stage, which holds channel 0 one cycle ahead of the
+stage that feeds the output registers. Each of the 96 word output registers
+then takes the held word or its lane's word through a 2-to-1 select, so
+``dac_channel`` and ``dac_frame`` keep their 1.0 paths. The hold register
+and the held word have no reset, because a compute reset must not release a
+park. A four-bit settle counter, cleared by the compute reset, keeps them
+from loading until 8 cycles after the reset is released inside the block,
+by which time every lane has carried the reset's word through the gather
+(lane k's tile enters reset k + 1 cycles after the top, and the gather is 7
+stages deep for lane 0). The held state thus changes only on a clock edge
+and only at a frame start.
+
 Pipeline and latency
 --------------------
 
