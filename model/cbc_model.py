@@ -335,7 +335,6 @@ class CbcModel:
                 samples.append(saturate(difference, 16))
                 accumulator = signed(accumulator + difference, 32)
             else:
-                accumulator = 0
                 samples.append(x)
         self.accumulator = accumulator
         return samples
@@ -446,6 +445,9 @@ class CbcModel:
             self.window_log2.written = min(max(data & 0x1F, 10), 16)
         elif address == DC_CONTROL:
             self.dc_control = data & 0x1F
+            # held at 0 from the write on, not first cleared by the next sample
+            if not self.dc_control & 0x10:
+                self.accumulator = 0
         elif address == CAPTURE and data & 1:
             self.capture_waiting = True
             self.capture_active = True

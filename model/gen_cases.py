@@ -528,12 +528,68 @@ def registers():
     return scenario
 
 
+def dc_restart():
+    scenario = Scenario("dc_restart", "DC removal switched off and on again with the ADC stopped")
+    rng = random.Random(16)
+
+    settings = {}
+    tones = {}
+    for k, c in every_channel():
+        settings[k, c] = {
+            NCO_INCREMENT: rng.randrange(0x020000, 0x1E0000),
+            NCO_OFFSET: rng.randrange(1 << 24),
+            GAIN: rng.choice([-1, 1]) * rng.randrange(40, 160),
+            AMPLITUDE: rng.randrange(10, 100),
+        }
+        tones[k, c] = (rng.choice([-1, 1]) * rng.uniform(6.0, 20.0), rng.uniform(-0.15, 0.15))
+    # an offset of 3,808 codes, 15,232 after conversion
+    source = tone_source(lambda window: tones, rng, level=12000.0, noise=3.0)
+
+    scenario.write(TOP, WINDOW_LOG2, 10)
+    scenario.write(TOP, DC_CONTROL, 0x10 | 10)
+    configure_loop(scenario, settings)
+    for k in range(TILES):
+        scenario.write(k, RAMP_STEP, k + 1)
+    scenario.write(BROADCAST, ERROR_SHIFT, 16)
+    scenario.write(BROADCAST, CONTROL, 1)
+    scenario.commit()
+    scenario.sync()
+
+    scenario.stream(2 * 1024, source)
+    scenario.note("capture from window 3")
+    scenario.write(TOP, CAPTURE, 1)
+    scenario.sync()
+    scenario.stream(1024 + 512, source)
+    scenario.read_loop_state()
+
+    # The accumulator must be near the offset here, or the restart would show nothing.
+    assert scenario.model.accumulator >> 10 > 14000
+
+    scenario.note("in mid-window 3: removal off and on again, no sample in between")
+    scenario.write(TOP, DC_CONTROL, 10)
+    scenario.read(TOP, DC_CONTROL)
+    scenario.write(TOP, DC_CONTROL, 0x10 | 10)
+    scenario.read(TOP, DC_CONTROL)
+    assert scenario.model.accumulator == 0
+    scenario.stream(512, source)
+    scenario.read_loop_state()
+
+    scenario.note("windows 4 to 16")
+    scenario.stream(13 * 1024, source)
+    scenario.read_loop_state()
+    for address in (CAPTURE, WINDOW_COUNT):
+        scenario.read(TOP, address)
+    scenario.readback(0, 1016)
+    return scenario
+
+
 SCENARIOS = {
     "workload": workload,
     "saturation": saturation,
     "range_edges": range_edges,
     "shadow_change": shadow_change,
     "registers": registers,
+    "dc_restart": dc_restart,
 }
 
 

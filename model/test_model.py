@@ -221,6 +221,25 @@ def test_front_end_conversion_and_dc_removal():
     assert model.accumulator == 0
 
 
+def test_dc_restart_without_samples_starts_from_zero():
+    model = CbcModel()
+    model.write(TOP, DC_CONTROL, 0x12)
+    model.run([8292] * 5)
+    assert model.accumulator == 1221
+
+    # off and on again with the ADC stopped
+    model.write(TOP, DC_CONTROL, 0x02)
+    assert model.accumulator == 0
+    model.write(TOP, DC_CONTROL, 0x12)
+    assert model.run([8292] * 5) == [400, 300, 225, 169, 127]
+    assert model.accumulator == 1221
+
+    # a new shift with the removal left on keeps the accumulator
+    model.write(TOP, DC_CONTROL, 0x13)
+    assert model.accumulator == 1221
+    assert model.run([8292]) == [400 - (1221 >> 3)]
+
+
 def test_increment_loads_on_window_marker():
     model = CbcModel()
     tile = model.tiles[0]
