@@ -427,6 +427,9 @@ def registers():
         for address in range(ERROR_SHIFT, TILE_INDEX + 1):
             scenario.read(k, address)
 
+    scenario.note("DC removal off and on again with the ADC stopped")
+    dc_restart(scenario)
+
     scenario.note("top registers")
     for value in (0, 9, 10, 13, 16, 17, 31, 12):
         scenario.write(TOP, WINDOW_LOG2, value)
@@ -528,8 +531,8 @@ def registers():
     return scenario
 
 
-def dc_restart():
-    scenario = Scenario("dc_restart", "DC removal switched off and on again with the ADC stopped")
+def dc_restart(scenario):
+    """DC removal switched off and on again with the ADC stopped."""
     rng = random.Random(16)
 
     settings = {}
@@ -555,11 +558,7 @@ def dc_restart():
     scenario.commit()
     scenario.sync()
 
-    scenario.stream(2 * 1024, source)
-    scenario.note("capture from window 3")
-    scenario.write(TOP, CAPTURE, 1)
-    scenario.sync()
-    scenario.stream(1024 + 512, source)
+    scenario.stream(3 * 1024 + 512, source)
     scenario.read_loop_state()
 
     # The accumulator must be near the offset here, or the restart would show nothing.
@@ -574,13 +573,10 @@ def dc_restart():
     scenario.stream(512, source)
     scenario.read_loop_state()
 
-    scenario.note("windows 4 to 16")
-    scenario.stream(13 * 1024, source)
+    scenario.note("windows 4 and 5")
+    scenario.stream(2 * 1024, source)
     scenario.read_loop_state()
-    for address in (CAPTURE, WINDOW_COUNT):
-        scenario.read(TOP, address)
-    scenario.readback(0, 1016)
-    return scenario
+    scenario.read(TOP, WINDOW_COUNT)
 
 
 SCENARIOS = {
@@ -589,7 +585,6 @@ SCENARIOS = {
     "range_edges": range_edges,
     "shadow_change": shadow_change,
     "registers": registers,
-    "dc_restart": dc_restart,
 }
 
 

@@ -2323,7 +2323,7 @@ module cbc_tb;
     start_reset(200.0);
 
     case (test_name)
-      "workload", "saturation", "range_edges", "shadow_change", "registers", "dc_restart": run_scenario(test_name);
+      "workload", "saturation", "range_edges", "shadow_change", "registers": run_scenario(test_name);
       "alignment": run_alignment();
       "reads_during_records": run_reads_during_records();
       "backpressure": run_backpressure();

@@ -62,7 +62,6 @@
    "+test=range_edges",
    "+test=shadow_change",
    "+test=registers",
-   "+test=dc_restart",
    "+test=alignment",
    "+test=reads_during_records",
    "+test=backpressure",
