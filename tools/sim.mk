@@ -19,10 +19,12 @@ BENCH_RANDOM_RUNS ?= reset_compute reset_fabric reset_both
 BENCH_RANDOM_SEEDS ?= 1 2 3 4
 BENCH_RANDOM_BUILD ?= build/bench_random
 BENCH_RTL_DIR ?= rtl
+BENCH_TB_DIR ?= tb
 BENCH_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_SOURCES = $(sort $(wildcard $(BENCH_RTL_DIR)/common/*.sv)) $(sort $(wildcard $(BENCH_RTL_DIR)/tile/*.sv)) \
-	$(sort $(wildcard $(BENCH_RTL_DIR)/top/*.sv)) tb/cells/sg13g2_slgcp_1.v $(BENCH_SRAM_MODELS) -f tb/files.f
+	$(sort $(wildcard $(BENCH_RTL_DIR)/top/*.sv)) tb/cells/sg13g2_slgcp_1.v $(BENCH_SRAM_MODELS) \
+	$(BENCH_TB_DIR)/cbc_tb_pkg.sv $(BENCH_TB_DIR)/cbc_tb.sv
 BENCH_RANDOM_START = $(SIM) sim --threads $(THREADS) --timescale 1ns/1ps -DFUNCTIONAL --top cbc_tb \
 	--two-state-module cbc_top --two-state=random:
 
