@@ -5,6 +5,7 @@ include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -35,15 +36,17 @@ early: tile-place top-synth
 	$(SIGNOFF) run signoff/cbc_tile.toml --early $(TILE_BUILD)/placed.def --out $(SIGNOFF_OUT)/early_tile
 	$(SIGNOFF) run signoff/cbc_top.toml --early $(TOP_SYNTH_BUILD)/cbc_top.synth.v --out $(SIGNOFF_OUT)/early_top
 
-# Every level from the checkout to GDS, the sign-off command on each, and
-# the project's own checks. Every step runs, and the first failure does not
-# hide the others.
-signoff: tile-final top-gds
+# Every level from the checkout to GDS, the DAC safe word ECO included, the
+# sign-off command on each, and the project's own checks. Every step runs,
+# and the first failure does not hide the others.
+signoff: tile-final top-gds eco-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/cbc_tile.toml --out $(SIGNOFF_OUT)/tile_full || status=1; \
 	$(SIGNOFF) run signoff/cbc_top.toml --out $(SIGNOFF_OUT)/top_full || status=1; \
+	$(SIGNOFF) run signoff/cbc_top_dac_safe.toml --out $(ECO_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks top-check top-tm2 || status=1; \
-	$(MAKE) --no-print-directory handoff-timing || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-timing $(HANDOFF_BLOCK_VARS) || status=1; \
 	exit $$status
 
 # Figures of the integration notes, from the sign-off runs and the routed layout
@@ -59,7 +62,7 @@ integration-doc:
 # Floorplan and scan targets of the placed tile, and the top's outline
 checks: tile-check top-outline-check
 
-CI_STEPS := model-test cases-check function bench-random-start tile-place checks tile-equiv early
+CI_STEPS := model-test cases-check function eco-function bench-random-start tile-place checks tile-equiv early
 
 # Make stops at the first failing step, so reaching the end means all passed.
 ci: $(CI_STEPS)

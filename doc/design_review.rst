@@ -272,3 +272,142 @@ RTL.
      - The hand-off SDC of each mode is written with every number resolved
        and checked in fresh timer sessions against the sign-off's slacks.
      - ``make handoff-timing``, in ``make signoff``.
+
+DAC safe word change (release 1.1)
+----------------------------------
+
+The change request for ``DAC_SAFE`` was read once before it was filed, and
+the five faults found then (E1 to E5) are folded into its wording. Before
+the patch was written, the specification and the ECO plan of commit
+``399ccf3`` were reviewed by one reader given only the requirements, the
+specification and the plan, who worked concrete cases through them (D1 to
+D11). Every fix below is in the specification, the RTL patch or the ECO
+script of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - No bound from the write to the first held frame could hold: a
+       readback ahead of the write keeps the bridge busy for about 2,900
+       cycles, and forever while ``cfg_out_ready`` is low.
+     - high
+     - The bound is given with no request ahead, and the interface says what
+       each request ahead adds. A read after the write confirms it.
+     - Bench run ``alignment`` (bound over clock phases), ``backpressure``
+       (write behind a readback with ``cfg_out_ready`` low).
+   * - E2
+     - A ``[frozen]`` keep list without ``clock_tree`` could not pass: added
+       flip-flops match no change, and swept gates are removed start cells.
+     - medium
+     - ``clock_tree`` is kept, and ``except`` names the added flip-flops,
+       the added clock gates and the swept 1.0 gates.
+     - The ECO's sign-off (frozen), and the swept-list check in
+       ``make signoff``.
+   * - E3
+     - A compute reset that ended hold at once put about 8 cycles of live
+       words on every lane and split a frame.
+     - high
+     - The park lasts until the reset's words fill the gather; the held
+       state changes only on a clock edge.
+     - Bench run ``reset_compute``.
+   * - E4
+     - CI's lock check on a patched copy of ``rtl/`` fails on every landing.
+     - medium
+     - The ECO's configuration runs from the checkout and names the patched
+       files under ``build/``.
+     - CI.
+   * - E5
+     - Hold cannot be in effect in shift mode, where every flip-flop is on a
+       chain.
+     - low
+     - Hold is defined for functional mode; the DAC ports carry scan data in
+       test mode.
+     - Scan shift through every chain of the ECO netlist.
+   * - D1
+     - The load edge was said to come from lane 0's last delay stage, which
+       would load hold at u and tear every frame that starts or ends hold.
+     - high
+     - The specification names the stage two registers ahead of the output
+       register (the RTL takes it).
+     - Bench run ``alignment`` (write in each of the six frame cycles).
+   * - D2
+     - The 12-cycle bound had no stated derivation and no margin for the
+       synchronizer's extra cycle.
+     - medium
+     - Derived stage by stage in the interface: 12 cycles, or 13 when the
+       first synchronizer stage misses.
+     - Bench run ``alignment``.
+   * - D3
+     - With no reset on the held state, the bus is unknown after power-up or
+       a shift, for longer than the interface said.
+     - medium
+     - The first load now comes 10 edges into the reset, and the interface
+       says the bus is undefined until then.
+     - Four-state runs of the RTL and the ECO netlist; sign-off gate
+       simulation from random starts.
+   * - D4
+     - The asynchronous clear of ``DAC_SAFE`` and of the counter reached the
+       held state's data and enable with no timing relation to its load
+       edge: a reset just before it could end the park onto live words or
+       mix two words.
+     - high
+     - ``DAC_SAFE`` and the reset history take a copy of the compute reset
+       synchronized on both edges and change on clock edges only.
+     - By construction (no asynchronous path into the held state); bench
+       run ``reset_compute`` at each frame phase.
+   * - D5
+     - The keep list had no room for the new clock gate, whose 17 sinks
+       exceed the fanout limit, and a gate below a leaf adds latency.
+     - medium
+     - The gate and its clones are excepted by name; the ECO clones the gate
+       for each six sinks and hangs new sinks on 1.0's leaves near the
+       median latency, gates 0.3 ns earlier.
+     - The ECO's sign-off (frozen, clocks) and the clock check.
+   * - D6
+     - The read select of the request queue is copied for all 17 bits of
+       ``DAC_SAFE``, so the estimate of 700 cells added is low.
+     - low
+     - The goal stays at 1,050 from the plan's estimate; the record gives
+       the count by group.
+     - The ECO's sign-off (goals).
+   * - D7
+     - The bound assumed no flush in the 63 cycles before the write, but the
+       interface did not say what a flush is, nor the first write after a
+       reset.
+     - medium
+     - The interface names the flush (while either reset is seen) and gives
+       63 + 12 cycles for the first write after a reset.
+     - Bench run ``reset_compute`` (first write after the reset).
+   * - D8
+     - A write in flight at a fabric reset had no stated outcome.
+     - low
+     - The interface gives the window in which it may be lost or carried
+       out, and that a read of ``DAC_SAFE`` shows which.
+     - Bench run ``reset_fabric``.
+   * - D9
+     - A readback ahead was said to add about n - 8 fabric cycles; it is
+       about n - 3, and other additions were not bounds.
+     - low
+     - Corrected, with bounds for a write, a commit and a top read.
+     - Bench run ``backpressure``.
+   * - D10
+     - The counter's reasoning gave lane 0 seven stages (eight with the
+       output register) and left its first load edge one cycle ambiguous.
+     - low
+     - The counter became an 8-cycle history of the reset with the first
+       load at edge a + 10; the specification gives the fill (9 edges).
+     - Bench run ``reset_compute``.
+   * - D11
+     - The plan did not say against which 1.0 netlist cones are compared;
+       against the routed one, every repaired cone would count as changed.
+     - low
+     - Against 1.0's synthesized netlist, which make rebuilds. The script
+       stops on any register whose function changes without being named.
+     - The ECO's edit step in make.

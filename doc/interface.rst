@@ -586,43 +586,76 @@ high. Hold starts and ends only at a frame's first cycle, so every frame on
 the bus is wholly held or wholly live, and all its held words are equal.
 Whether a frame is held, and its word, are taken from ``DAC_SAFE`` as it
 stands after edge u - 2, where u is the edge from which the frame's first
-words are shown. Bit 16 decides hold and bits 15 to 0 give the word. A new
-safe word written during hold therefore applies from the next frame that
-starts at least two edges after the write, and so does clearing bit 16.
+words are shown. Bit 16 decides hold and bits 15 to 0 give the word. A write
+that lands on edge w therefore first shows in the frame whose u is the
+first frame start at w + 2 or later, that is 2 to 7 cycles after w. A new
+safe word written during hold, and the clearing of bit 16, follow the same
+rule.
 
-Seen from ``cfg_in``, with no request ahead of the write in the bridge and
-no flush in the 63 cycles before it, the first held frame starts at most 12
-cycles of ``clk`` after the rising edge of ``fabric_clk`` at which
-``cfg_in`` takes the write's data word. The same bound holds for a write
-that ends hold or changes the word. A request ahead of the write adds the
-time that the bridge takes to serve it (Requests: one request is served at
-a time, in order):
+The bound from ``cfg_in`` follows from the bridge (Rincara-CBC
+specification, Packet bridge). ``cfg_in`` writes the request queue at the
+rising edge of ``fabric_clk`` at which it takes the write's data word, with
+no register in between. The queue's write pointer reaches the compute side
+through three synchronizer stages, so the compute side sees the word after
+the third rising edge of ``clk`` that follows, or the fourth when the first
+stage misses it. The write is decoded in that cycle and lands on the next
+edge. With no request ahead of the write in the bridge and the bridge not
+waiting after a flush (below), w is therefore the fourth or fifth edge of
+``clk`` after the data word is taken, and the first held frame starts at
+most 12 cycles of ``clk`` after it, or 13 when the synchronizer takes its
+extra cycle. The same holds for a write that ends hold or changes the word.
 
-* a write or a commit adds a few cycles;
-* a read adds the time until both its answer words are in the response
-  queue, which for a tile register can be about 60 cycles, and longer while
-  the queue has fewer than two free places;
-* a readback adds the time until its last word is in the response queue.
-  The queue holds eight words and drains one word a ``fabric_clk`` cycle
-  while ``cfg_out_ready`` is high, so a readback of n words adds about
-  n - 8 fabric cycles, plus every fabric cycle in which ``cfg_out_ready``
-  is low.
+A request ahead of the write adds the time that the bridge takes to serve
+it, because one request is served at a time, in order (Requests):
 
-Because requests stay in order, a read of ``DAC_SAFE`` sent after the write
-returns the written value, and its answer leaves the bridge only after the
-register has been written. The answer may come back before the first held
-frame starts, by up to seven cycles of ``clk``.
+* a write adds at most 3 cycles of ``clk``, and a commit 1;
+* a read of a top register adds 3 cycles once the response queue has two
+  free places, and a read of a tile register adds the time until the tile's
+  answer returns, up to about 60 cycles while a window's records travel the
+  response chain;
+* a readback of n words adds the time until its last word is in the
+  response queue. The queue holds eight words and drains one word a
+  ``fabric_clk`` cycle while ``cfg_out_ready`` is high, and each side sees
+  the other's pointer about three cycles late, so this is about n - 3
+  fabric cycles, plus every fabric cycle in which ``cfg_out_ready`` is low.
 
-A compute reset clears ``DAC_SAFE`` at once. If hold was in effect, the
-lanes keep the held word until the first frame that starts at edge r + 11
-or later, where r is the first rising edge of ``clk`` after ``rst_n``
-rises, and from that frame on they carry the word that the reset gives
-(0, see Timing seen at the ports). The live words computed before the
-reset, which the gather still holds for several cycles after it, never
-reach the bus. If hold was not in effect, the bus behaves as in release
-1.0. A write of ``DAC_SAFE`` that has not reached the register when the
-reset comes is lost like any request (Resets). A fabric reset alone leaves
-``DAC_SAFE`` and the held state as they are.
+A read of ``DAC_SAFE`` sent after the write returns the written value,
+since requests stay in order, and its answer leaves the bridge only after
+the register has been written. It may come back before the first held
+frame starts.
+
+After a reset the bridge waits 63 cycles of ``clk`` from the end of its
+flush before it serves a request (Rincara-CBC specification, Packet
+bridge). A flush lasts while either reset, as the compute side sees it, is
+asserted. A ``DAC_SAFE`` write that is the first request after a reset is
+therefore carried out at most 63 + 12 cycles (or 13) after the later of its
+data word and the flush's end. A write in flight when a reset comes is lost
+or carried out as any request (Resets): with a compute reset it is lost,
+and with a fabric reset a write whose data word was taken within about
+three fabric cycles before ``fabric_rst_n`` fell may be either, while an
+earlier one is carried out. A read of ``DAC_SAFE`` after the reset shows
+which.
+
+A compute reset clears ``DAC_SAFE``. The clear is synchronized to ``clk`` on
+the reset's assertion as well as its release, so that every input of the
+held state changes on a clock edge. It takes effect on edge a + 1, where a
+is the first rising edge of ``clk`` after ``rst_n`` falls, and no request
+can reach the register in between. If hold was in effect, the lanes keep
+the held word into the reset until the first frame that starts at edge
+a + 11 or later, and carry the word that the reset gives (0, see Timing
+seen at the ports) from that frame on. With the reset at its minimum length
+that frame starts while the reset is still asserted. The live words
+computed before the reset, which the gather still holds for 9 cycles after
+it, never reach the bus. A write of ``DAC_SAFE`` that lands on edge a or
+earlier still decides the frames that start up to edge a + 10. If hold was
+not in effect, the bus behaves as in release 1.0. A fabric reset alone
+leaves ``DAC_SAFE`` and the held state as they are.
+
+The hold register and the held word have no reset, because a reset must
+not end a park early. After power-up, and after a scan shift, they are
+unknown until their first load, so the bus may carry any word from then
+until the first frame that starts at edge a + 11 or later in the first
+compute reset. From then on it is defined.
 
 In test mode the DAC ports carry scan data as in release 1.0. ``DAC_SAFE``
 and the held state are scan flip-flops, so a shift does not keep them, and

@@ -278,18 +278,28 @@ From release 1.1 on, the gather also parks the bus at the safe word
 (Rincara-CBC interface, DAC safe word). ``DAC_SAFE`` stands in the top's
 register bank beside the other top registers. At the notch edge, beside
 the DAC output registers, a hold register and a 16-bit held word load from
-it at the edge before a frame's first word is registered. That edge is found
-from lane 0's last delay stage, which holds channel 0 one cycle ahead of the
-stage that feeds the output registers. Each of the 96 word output registers
-then takes the held word or its lane's word through a 2-to-1 select, so
-``dac_channel`` and ``dac_frame`` keep their 1.0 paths. The hold register
-and the held word have no reset, because a compute reset must not release a
-park. A four-bit settle counter, cleared by the compute reset, keeps them
-from loading until 8 cycles after the reset is released inside the block,
-by which time every lane has carried the reset's word through the gather
-(lane k's tile enters reset k + 1 cycles after the top, and the gather is 7
-stages deep for lane 0). The held state thus changes only on a clock edge
-and only at a frame start.
+it at edge u - 1, the edge before a frame's first word is registered at u.
+That edge is found from lane 0's fourth delay stage, two registers ahead of
+the output register, which holds channel 0 in the cycle before u - 1. Each
+of the 96 word output registers then takes the held word or its lane's
+word through a 2-to-1 select, so ``dac_channel`` and ``dac_frame`` keep
+their 1.0 paths.
+
+The hold register and the held word have no reset, because a compute reset
+must not end a park early. During a compute reset they stop loading until
+the reset's words have filled the gather, which happens 9 edges after the
+reset is asserted (tile k enters reset k + 1 cycles after the top, and lane
+k passes 8 - k registers here). An 8-bit history of the reset, sampled on
+every edge, allows loads again once the reset has been seen for 8 cycles,
+and at once when it ends. ``DAC_SAFE`` and that history take the compute
+reset through a two-stage synchronizer on its assertion as well as its
+release, and change on clock edges only. An asynchronous clear would reach
+the held state's data and load enable with no timing relation to its load
+edge, so a reset arriving just before that edge could end the park or mix
+two words. The first load in a reset comes at edge a + 10 (a the first edge
+after ``rst_n`` falls), well inside the reset's minimum length of 16 cycles,
+so with a reset of at least that length the bus carries the reset's word
+from the first frame at a + 11 or later.
 
 Pipeline and latency
 --------------------

@@ -29,8 +29,9 @@ CHECK_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPS
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 CHECK_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-CHECK_RTL_SOURCES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
-	$(sort $(wildcard rtl/top/*.sv)) tb/cells/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS)
+CHECK_RTL_DIR ?= rtl
+CHECK_RTL_SOURCES = $(sort $(wildcard $(CHECK_RTL_DIR)/common/*.sv)) $(sort $(wildcard $(CHECK_RTL_DIR)/tile/*.sv)) \
+	$(sort $(wildcard $(CHECK_RTL_DIR)/top/*.sv)) tb/cells/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS)
 CHECK_NETLIST_SOURCES = $(CHECK_TOP_LAYOUT).v $(CHECK_TILE_LAYOUT).v $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)
 
 # The bench's figures (samples_per_cycle, update_latency_cycles) are goals

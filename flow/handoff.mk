@@ -160,8 +160,11 @@ $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_TOP_FILES) FORCE
 # The hand-off files take the stages' results by content, and are made only
 # once both levels are built, so that a hand-off is always of the layouts
 # that make signoff judges.
-handoff: tile-final top-gds
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-files
+# Release 1.1 hands over the tile and the block after the DAC safe word ECO.
+HANDOFF_BLOCK_VARS = TOP_RESULTS=$(ECO_RESULTS) HANDOFF_TOP_REFERENCE=$(ECO_SIGNOFF_RUN)/report.json
+
+handoff: tile-final eco-gds
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-files $(HANDOFF_BLOCK_VARS)
 
 handoff-files: $(HANDOFF_TILE)/MANIFEST.txt $(HANDOFF_TOP)/MANIFEST.txt
 
