@@ -602,8 +602,9 @@ stage misses it. The write is decoded in that cycle and lands on the next
 edge. With no request ahead of the write in the bridge and the bridge not
 waiting after a flush (below), w is therefore the fourth or fifth edge of
 ``clk`` after the data word is taken, and the first held frame starts at
-most 12 cycles of ``clk`` after it, or 13 when the synchronizer takes its
-extra cycle. The same holds for a write that ends hold or changes the word.
+most 7 edges later, at most 11 cycles of ``clk`` after the data word, or 12
+when the synchronizer takes its extra cycle. The same holds for a write
+that ends hold or changes the word.
 
 A request ahead of the write adds the time that the bridge takes to serve
 it, because one request is served at a time, in order (Requests):
@@ -627,9 +628,13 @@ frame starts.
 After a reset the bridge waits 63 cycles of ``clk`` from the end of its
 flush before it serves a request (Rincara-CBC specification, Packet
 bridge). A flush lasts while either reset, as the compute side sees it, is
-asserted. A ``DAC_SAFE`` write that is the first request after a reset is
-therefore carried out at most 63 + 12 cycles (or 13) after the later of its
-data word and the flush's end. A write in flight when a reset comes is lost
+asserted. After a compute reset it ends at edge r + 3, where r is the first
+rising edge of ``clk`` after ``rst_n`` rises. After a fabric reset alone it
+ends at edge f + 1, where f is the first rising edge of ``clk`` after
+``fabric_rst_n`` rises, or one edge later when the synchronizer misses. A
+``DAC_SAFE`` write that is the first request after a reset therefore shows
+at most 63 + 11 cycles (or 12) after the later of its data word and the
+flush's end. A write in flight when a reset comes is lost
 or carried out as any request (Resets): with a compute reset it is lost,
 and with a fabric reset a write whose data word was taken within about
 three fabric cycles before ``fabric_rst_n`` fell may be either, while an
@@ -644,7 +649,9 @@ can reach the register in between. If hold was in effect, the lanes keep
 the held word into the reset until the first frame that starts at edge
 a + 11 or later, and carry the word that the reset gives (0, see Timing
 seen at the ports) from that frame on. With the reset at its minimum length
-that frame starts while the reset is still asserted. The live words
+that frame starts while the reset is still asserted. While the reset's
+words fill the gather, every lane shows channel 0 and ``dac_frame`` is high
+in every cycle, so each such cycle starts a frame of its own. The live words
 computed before the reset, which the gather still holds for 9 cycles after
 it, never reach the bus. A write of ``DAC_SAFE`` that lands on edge a or
 earlier still decides the frames that start up to edge a + 10. If hold was

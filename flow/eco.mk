@@ -98,7 +98,18 @@ $(ECO_RESULTS)/routed.png: $(ECO_RESULTS)/final.def
 		PICTURE_PNG=$@ openroad -exit -no_init -threads $(THREADS) flow/top/picture.tcl \
 		> $(ECO_RESULTS)/picture_routed.log 2>&1 || { tail -n 20 $(ECO_RESULTS)/picture_routed.log; exit 1; }
 
-eco-route: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/routed.png
+# The changed area, new cells in red
+$(ECO_RESULTS)/eco_area.png: $(ECO_RESULTS)/final.def flow/top/picture_eco.py
+	klayout -zz -r flow/top/picture_eco.py -rd def_file=$(ECO_RESULTS)/final.def \
+		-rd cells=$(ECO_RESULTS)/reports/eco_cells.txt -rd lefs="$(ECO_LEFS)" -rd out_file=$@ \
+		> $(ECO_RESULTS)/picture_eco.log 2>&1 || { tail -n 20 $(ECO_RESULTS)/picture_eco.log; exit 1; }
+
+# Nets whose wires differ from 1.0's
+$(ECO_RESULTS)/nets_rerouted.txt: $(ECO_RESULTS)/final.def scripts/eco_nets.py
+	python3 scripts/eco_nets.py $(TOP_RESULTS)/final.def $(ECO_RESULTS)/final.def \
+		--changed $(ECO_RESULTS)/reports/eco_nets_changed.txt --out $@
+
+eco-route: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/routed.png $(ECO_RESULTS)/eco_area.png $(ECO_RESULTS)/nets_rerouted.txt
 
 # GDS as for 1.0
 $(ECO_RESULTS)/gds.sha: $(ECO_RESULTS)/final.def $(TILE_GDS) FORCE

@@ -759,6 +759,15 @@ check_placement -verbose
 global_connect
 route_new_nets
 
+# Antennas on the new routes, as 1.0's global route stage repairs them: the
+# new nets run up to 1.2 mm on Metal3 from the register bank to the notch.
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement -max_displacement {300 60}
+check_placement -verbose
+global_connect
+route_new_nets
+
 detailed_route -output_drc $results/reports/eco_route_drc.rpt -bottom_routing_layer Metal1 \
   -top_routing_layer Metal4
 unset_dont_touch [get_cells $release_cells]
@@ -805,6 +814,14 @@ dict for {name entry} $release {
 }
 close $report
 puts "cells: $counts"
+
+set report [open $results/reports/eco_nets_changed.txt w]
+foreach name [lsort [dict keys $touched]] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $report $name
+  }
+}
+close $report
 
 write_db $results/routed.odb
 write_def $results/routed.def

@@ -57,11 +57,11 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=saturation",
-   "+test=range_edges",
-   "+test=shadow_change",
-   "+test=registers",
+   "+test=workload +cases=build/eco_dac_safe/src/tests/cases/workload",
+   "+test=saturation +cases=build/eco_dac_safe/src/tests/cases/saturation",
+   "+test=range_edges +cases=build/eco_dac_safe/src/tests/cases/range_edges",
+   "+test=shadow_change +cases=build/eco_dac_safe/src/tests/cases/shadow_change",
+   "+test=registers +cases=build/eco_dac_safe/src/tests/cases/registers",
    "+test=alignment",
    "+test=reads_during_records",
    "+test=backpressure",
