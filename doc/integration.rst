@@ -265,6 +265,42 @@ block again with its own.
    :start-after: .. begin: slews
    :end-before: .. end: slews
 
+DAC safe word
+-------------
+
+Release 1.1 adds ``DAC_SAFE`` (target 8, address 0x7) for the laser's
+interlock, as an ECO on the routed block of release 1.0. Nothing at the
+block's edge moved: outline, pins, straps and the tile are those of 1.0.
+The interlock writes ``DAC_SAFE`` with bit 16 set and the safe word in bits
+15 to 0, and every lane of the DAC bus then carries that word, a whole
+frame at a time, while ``dac_channel`` and ``dac_frame`` run on and the
+phase loops keep integrating. Writing bit 16 clear ends hold at the next
+frame. The interface gives the exact frame (Rincara-CBC interface, DAC safe
+word).
+
+For the interlock's response time, the first held frame starts at most 11
+cycles of ``clk`` (12 when the request queue's synchronizer takes its extra
+cycle) after ``cfg_in`` takes the write's data word, if no request is ahead
+of it in the bridge. A request ahead adds its own service time, and a
+readback ahead waits for ``cfg_out`` to drain, so an interlock that cannot
+wait should not share the bridge with long readbacks, or should keep
+``cfg_out_ready`` high. A read of ``DAC_SAFE`` behind the write confirms
+it.
+
+A compute reset clears ``DAC_SAFE``, but a park in effect lasts into the
+reset until the gather holds the reset's words, 11 edges after ``rst_n``
+falls, so the serializer never sees the live words that the gather still
+held. After power-up, and after a scan shift, the bus is undefined until
+that point of the first compute reset, so the serializer should not act on
+the bus before the first reset has run 11 cycles. A fabric reset leaves
+``DAC_SAFE`` as it is. In test mode the DAC ports carry scan data as in
+release 1.0, and ``DAC_SAFE`` is not kept across a shift.
+
+The ECO added 44 flip-flops to chain 1 (the table under Test gives its
+length), one clock gate with two clones for the register's bank, and about
+900 gates. The block's timing and power figures below are those of the ECO
+layout.
+
 Resets
 ------
 

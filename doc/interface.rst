@@ -629,9 +629,10 @@ After a reset the bridge waits 63 cycles of ``clk`` from the end of its
 flush before it serves a request (Rincara-CBC specification, Packet
 bridge). A flush lasts while either reset, as the compute side sees it, is
 asserted. After a compute reset it ends at edge r + 3, where r is the first
-rising edge of ``clk`` after ``rst_n`` rises. After a fabric reset alone it
-ends at edge f + 1, where f is the first rising edge of ``clk`` after
-``fabric_rst_n`` rises, or one edge later when the synchronizer misses. A
+rising edge of ``clk`` after ``rst_n`` rises. After a fabric reset alone the
+fabric side leaves reset at the second rising edge of ``fabric_clk`` after
+``fabric_rst_n`` rises, and the flush ends at the second rising edge of
+``clk`` after that, or one edge later when the synchronizer misses. A
 ``DAC_SAFE`` write that is the first request after a reset therefore shows
 at most 63 + 11 cycles (or 12) after the later of its data word and the
 flush's end. A write in flight when a reset comes is lost

@@ -144,9 +144,14 @@ eco-checks: eco-gds
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-frozen-list || status=1; \
 	exit $$status
 
-# The ECO's sign-off groups that need only the sources, from the checkout
+# The patched model's self-test and scenarios, then the ECO's sign-off
+# groups that need only the sources, from the checkout
 .PHONY: eco-function
 eco-function: eco-src
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+	rm -rf $(ECO_BUILD)/cases && mkdir -p $(ECO_BUILD)/cases
+	cd $(ECO_SRC) && python3 model/gen_cases.py --output $(abspath $(ECO_BUILD))/cases > /dev/null
+	diff -r $(ECO_BUILD)/cases $(ECO_SRC)/tests/cases
 	$(SIGNOFF) run signoff/cbc_top_$(ECO_NAME).toml --only lock,design,bench --out build/signoff/function_$(ECO_NAME)
 
 .DEFAULT_GOAL := $(eco_default_goal)
