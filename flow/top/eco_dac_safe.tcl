@@ -476,6 +476,7 @@ set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_pattern
 extract_parasitics -for_timing
 set leaf_nets {}
 set leaf_latency [dict create]
+set leaf_plain [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_leaf_} [$inst getName]]} {
     continue
@@ -484,6 +485,15 @@ foreach inst [$block getInsts] {
   if {[gated $out]} {
     continue
   }
+  # A leaf that clocks a gate, a buffer or a macro takes only a new gate: a
+  # flip-flop goes on a leaf of flip-flops alone.
+  set plain 1
+  foreach load [loads_of $out] {
+    if {![is_sequential [$load getInst]] || [regexp {^sg13g2_s?lgcp} [[[$load getInst] getMaster] getName]]} {
+      set plain 0
+    }
+  }
+  dict set leaf_plain [$out getName] $plain
   set sink [lindex [loads_of $out] 0]
   set pin [get_pins -quiet "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
   if {$pin eq ""} {
@@ -498,12 +508,16 @@ puts "clock: [llength $leaf_nets] ungated leaf nets, sink latency [lindex $laten
 
 # Only leaves within 0.1 ns of the target take new sinks: the median for a
 # flip-flop, and 0.45 ns less for a clock gate, about its own delay and its
-# buffer's.
-proc nearest_leaf {place root target} {
+# buffer's. A leaf takes one new sink at most, so that no 1.0 branch behind
+# it slows by more than one load.
+set leaves_taken [dict create]
+proc nearest_leaf {place root target is_gate} {
   set best ""
   set best_distance ""
   foreach net $::leaf_nets {
-    if {[clock_root $net] ne $root || [llength [loads_of $net]] >= 8} {
+    if {[clock_root $net] ne $root || [llength [loads_of $net]] >= 8
+        || [dict exists $::leaves_taken [$net getName]]
+        || (!$is_gate && ![dict get $::leaf_plain [$net getName]])} {
       continue
     }
     if {abs([dict get $::leaf_latency [$net getName]] - $target) > 0.1} {
@@ -524,6 +538,7 @@ proc nearest_leaf {place root target} {
   if {$best eq ""} {
     error "no $root leaf near $target ns has room"
   }
+  dict set ::leaves_taken [$best getName] 1
   return $best
 }
 
@@ -579,8 +594,9 @@ dict for {name net} $new_nets {
 foreach pair $clock_pins {
   lassign $pair iterm root
   set inst [$iterm getInst]
-  set target [expr {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] ? $median - 0.45 : $median}]
-  set net [nearest_leaf [centre $inst] $root $target]
+  set is_gate [regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]
+  set target [expr {$is_gate ? $median - 0.45 : $median}]
+  set net [nearest_leaf [centre $inst] $root $target $is_gate]
   $iterm connect $net
   touch $net
   puts "clock: [$inst getName] on [$net getName] ([format %.3f [dict get $leaf_latency [$net getName]]] ns)"
