@@ -100,9 +100,11 @@ Layout
    the chain's nearest 1.0 flip-flop.
 5. New sinks hang on 1.0's ungated leaf nets with room under the fanout
    limit of 8, among the leaves within 0.1 ns of the median latency at the
-   slow corner. The new clock gate is cloned for each six flip-flops, and
-   each clone drives its group through a buffer and hangs on a leaf about
-   0.45 ns earlier, as the tree builder built 1.0's gated branches.
+   slow corner, one new sink a leaf. A new flip-flop takes a leaf that
+   clocks flip-flops alone, so that no gated branch of 1.0 slows. The new
+   clock gate is cloned for each six flip-flops, and each clone drives its
+   group through a buffer and hangs on a leaf about 0.45 ns earlier, as the
+   tree builder built 1.0's gated branches.
 6. Repair of slew, capacitance and fanout, setup below a margin of 0.3 ns and
    hold below 0.05 ns, once on placement estimates and once on global
    routes. 1.0's own paths all have more than these margins.

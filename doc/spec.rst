@@ -529,6 +529,10 @@ and 29 of 30 mutants caught, and both levels were routed and run through
 the sign-off command from it. A later RTL change needs a reason from a
 report, a review finding or a failing test, and is listed here with it.
 
+Release 1.1 keeps that RTL and adds ``DAC_SAFE`` as a patch
+(``eco/dac_safe/rtl.patch``), for the laser's interlock, made as an ECO on
+the routed block (the DAC safe word ECO document).
+
 Verification
 ------------
 

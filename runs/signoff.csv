@@ -31,16 +31,16 @@ cbc_top,timed_endpoints,10565
 cbc_top,wire_length_um,682921
 cbc_top_dac_safe,bench_samples_per_cycle,1
 cbc_top_dac_safe,bench_update_latency_cycles,35
-cbc_top_dac_safe,cell_area_um2,193250
+cbc_top_dac_safe,cell_area_um2,192684
 cbc_top_dac_safe,core_area_um2,1.26875e+06
 cbc_top_dac_safe,die_area_um2,5.62727e+06
 cbc_top_dac_safe,excepted_endpoints,1316
 cbc_top_dac_safe,exceptions,10
-cbc_top_dac_safe,hold_slack_ns,0.082632
+cbc_top_dac_safe,hold_slack_ns,0.096618
 cbc_top_dac_safe,max_delays_ns,7.142
 cbc_top_dac_safe,period_ns,7.142
-cbc_top_dac_safe,power_mw,148.792
-cbc_top_dac_safe,setup_slack_ns,0.576922
+cbc_top_dac_safe,power_mw,148.806
+cbc_top_dac_safe,setup_slack_ns,0.84422
 cbc_top_dac_safe,synth_cells,4941
 cbc_top_dac_safe,timed_endpoints,10747
-cbc_top_dac_safe,wire_length_um,868084
+cbc_top_dac_safe,wire_length_um,869011
