@@ -751,9 +751,11 @@ def main():
         top = read_report(args.top_run)
         tile = read_report(args.tile_run)
 
-        # The DEF must be the one that the block's run judged.
-        judged = [digest for name, digest in top["inputs"].items() if name.endswith(".def")]
-        need(len(judged) == 1, f"{top['path']} lists {len(judged)} DEF inputs, not one")
+        # The DEF must be the one that the block's run judged. An ECO's run
+        # also lists its [frozen] start, under another path.
+        judged = [digest for name, digest in top["inputs"].items()
+                  if name.endswith(".def") and Path(name).resolve() == Path(args.def_path).resolve()]
+        need(len(judged) == 1, f"{top['path']} lists {len(judged)} DEF inputs at {args.def_path}, not one")
         need(Path(args.def_path).is_file(), f"missing {args.def_path}")
         digest = sha256(args.def_path)
         need(digest == judged[0],
