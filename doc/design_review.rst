@@ -341,9 +341,11 @@ script of release 1.1.
      - The 12-cycle bound had no stated derivation and no margin for the
        synchronizer's extra cycle.
      - medium
-     - Derived stage by stage in the interface: 12 cycles, or 13 when the
-       first synchronizer stage misses.
-     - Bench run ``alignment``.
+     - Derived stage by stage in the interface: 11 cycles, or 12 when the
+       first synchronizer stage misses (the first text said 12 and 13; the
+       bench measured 11).
+     - Bench run ``alignment`` (11 cycles at most over 39 changes). The
+       synchronizer's extra cycle is not exercised.
    * - D3
      - With no reset on the held state, the bus is unknown after power-up or
        a shift, for longer than the interface said.
@@ -390,7 +392,8 @@ script of release 1.1.
      - low
      - The interface gives the window in which it may be lost or carried
        out, and that a read of ``DAC_SAFE`` shows which.
-     - Bench run ``reset_fabric``.
+     - Open: no run sends a write into a fabric reset. ``reset_fabric``
+       covers a fabric reset during hold and the first write after it.
    * - D9
      - A readback ahead was said to add about n - 8 fabric cycles; it is
        about n - 3, and other additions were not bounds.

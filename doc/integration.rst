@@ -23,8 +23,9 @@ tables follow the layout when it changes.
 What is handed over
 -------------------
 
-``make handoff`` writes the views into ``build/handoff/``, one folder a
-level, from the same databases that ``make signoff`` judges. Each folder
+``make handoff`` writes the views of release 1.1 into ``build/handoff/``,
+one folder a level, from the same databases that ``make signoff`` judges:
+the tile of release 1.0 and the block after the DAC safe word ECO. Each folder
 has a ``MANIFEST.txt`` that names the commit, the corners (process,
 voltage, temperature and RC scaling), the Liberty files used, and the
 checksum of every view.
@@ -394,8 +395,10 @@ Figures and runs
    :start-after: .. begin: provenance
    :end-before: .. end: provenance
 
-In the runs table these are the whole runs with ``--record`` of run 9, on
-the clean build of commit ``3a06a4e``, whose layout run 7 first made.
+In the runs table these are the release run of 1.1, run 14, on the clean
+build of commit ``062cac9``: the block's figures come from the ECO's layout
+(``cbc_top_dac_safe``), the tile's from release 1.0's, which release 1.1
+keeps.
 
 .. list-table::
    :header-rows: 1

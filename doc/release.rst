@@ -1,5 +1,132 @@
-Rincara-CBC release 1.0
-=======================
+Rincara-CBC releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is the phase controller ``cbc_top`` at commit ``062cac9``:
+release 1.0 with the ``DAC_SAFE`` register for the laser's interlock, made
+as a functional ECO on the routed block of release 1.0 (DAC safe word ECO).
+While hold is in effect, every lane of the DAC bus carries the programmed
+safe word, whole frame by whole frame, and the phase loops keep running
+(Rincara-CBC interface, DAC safe word). The tile, its layout and its views
+are release 1.0's. The RTL of release 1.0 stays frozen, and the change
+stands as patches in ``eco/dac_safe/`` that make applies to a copy. This
+section and the run 14 record were added after that commit and change
+nothing that make builds.
+
+What changed
+~~~~~~~~~~~~
+
+* Top register ``DAC_SAFE`` at address 0x7 (bits 15 to 0 the word, bit 16
+  hold), which release 1.0 answered with an errored read.
+* At the notch edge, a hold register, a held word and a reset history, and
+  a select in front of each of the 96 word output registers. A compute
+  reset clears ``DAC_SAFE`` through a synchronizer on both edges, and a park
+  lasts into the reset until the gather holds the reset's words.
+* The layout: 906 cells added beside their loads, 288 gates of 1.0's
+  response word cones swept, no cell of 1.0 moved or resized, chain 1 44
+  flip-flops longer, new sinks on 1.0's clock leaves; 2,464 nets rerouted
+  (run 12).
+* The reference model holds the DC accumulator at 0 from a write that
+  clears bit 4 of ``DC_CONTROL``, as the specification says, and the
+  registers scenario shows the difference. This applies to both releases.
+
+Sign-off
+~~~~~~~~
+
+Run 14 cloned commit ``062cac9`` beside the locked limits, ran
+``make signoff`` with ``build/`` empty, then ``make handoff``, then
+``signoff run --release`` on ``cbc_tile`` and ``cbc_top_dac_safe``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+     - ``signoff run --release``
+   * - ``cbc_tile``
+     - ``SIGNOFF PASS`` (30 passed)
+     - ``SIGNOFF PASS`` (30 passed)
+   * - ``cbc_top`` (release 1.0)
+     - ``SIGNOFF PASS`` (32 passed)
+     - not run (release 1.0 was released in run 10)
+   * - ``cbc_top_dac_safe``
+     - ``SIGNOFF PASS`` (32 passed)
+     - ``SIGNOFF PASS`` (32 passed)
+
+In the same ``make signoff`` every check of our own passed on both block
+layouts, as did the floorplan, TopMetal2 and swept-cell checks of the ECO
+and the hand-off timing check of release 1.1. Nothing stands on the pending
+list.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Block figures are those of ``cbc_top_dac_safe`` in run 14; the tile's are
+unchanged from release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.1
+     - release 1.0
+   * - setup at the slow corner, 5% OCV
+     - at least 0
+     - block +0.844 ns, flat +0.275 ns
+     - block +0.855 ns, flat +0.275 ns
+   * - hold at slow and fast
+     - at least 0
+     - block +0.097 ns, flat +0.077 ns (fast)
+     - block +0.092 ns, flat +0.072 ns (fast)
+   * - clock: block insertion, skew across the block
+     - 4.6 ns, 0.8 ns
+     - 2.84 ns, 0.34 ns (slow)
+     - 2.65 ns, 0.16 ns (slow)
+   * - static drop a rail
+     - 3% (1.5% a level)
+     - 0.26% (tile 0.20%, block 0.06%)
+     - 0.25% (tile 0.20%, block 0.05%)
+   * - window end to the new word of every channel
+     - at most 41 cycles
+     - 35 cycles
+     - 35 cycles
+   * - bench, coverage, mutants
+     - all pass, 90%, 26 of 30 and 14 of 20
+     - 12 runs, 99.8% lines and 98.8% branches, 29/30 and 19/20
+     - the same
+   * - hand-off timing against the sign-off
+     - within 5 ps
+     - 2.2 ps worst over 60 slacks
+     - 2.5 ps worst over 60 slacks
+   * - ECO: 1.0 cells moved, cells added
+     - 0, at most 1,050 (1.5 times the estimate of 700)
+     - 0, 906
+     -
+   * - ``DAC_SAFE`` write to the first held frame
+     - 11 cycles, 12 with the synchronizer's extra cycle
+     - 11 at most (bench, 39 changes)
+     -
+
+The power at the workload, at the typical corner, is 148.8 mW for the
+block with its tiles and SRAMs, 1.1 mW more than in release 1.0.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The synchronizer's extra cycle in the bound is not exercised, and no run
+  sends a ``DAC_SAFE`` write into a fabric reset.
+* The top's wire length grew by 27% and the block's skew from 0.16 to
+  0.34 ns, inside the limits.
+* On a discarded first ECO layout the sign-off's DRC found a Metal2 spacing
+  fault that the router had not reported.
+* The open items of release 1.0 below still stand, except that the
+  reference model now follows the specification on the DC accumulator.
+
+Release 1.0
+-----------
 
 Release 1.0 is the phase controller ``cbc_top`` as it stands at commit
 ``922e538``: six hardened ``cbc_tile`` instances of six channels each, four
@@ -11,7 +138,7 @@ file and the run 10 record were added after that commit and change nothing
 that make builds.
 
 Sign-off
---------
+~~~~~~~~
 
 Run 10 cloned commit ``922e538`` beside the locked limits, ran
 ``make signoff`` with ``build/`` empty, then ``make handoff``, then
@@ -42,7 +169,7 @@ the sign-off leaves out the kit's extra DRC rules. The ``make signoff`` runs
 of both levels ran them, and they passed.
 
 What is handed over
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes one folder a level into ``build/handoff/``. The
 tile's folder holds its GDS, LEF abstract, Liberty at slow, typical and
@@ -57,7 +184,7 @@ chip's owner how to place, power, clock and time the block from these
 files.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Every figure is from run 10, which gave the same layout and figures as
 run 9.
@@ -110,7 +237,7 @@ The power at the bench's workload, at the typical corner, is 22.4 mW a tile
 and 147.7 mW for the block with its tiles and SRAMs (integration notes).
 
 Known limitations and open items
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Mutant survivors: four of the tile's draw (two lost resets of
   ``low_valid`` in the demodulator, two of the response node's free term)

@@ -184,6 +184,38 @@ repair to come. Area is standard-cell area in um2.
      - 0
      - 0
      - as run 10
+   * - 12
+     - ECO block
+     - ``5b2a789``
+     - DAC safe word ECO on 1.0's routed block, whole sign-off with
+       ``--record`` (SIGNOFF PASS)
+     - +0.844
+     - 0
+     - +0.097 (fast)
+     - 0
+     - 0
+     - 192,684 and 4 SRAMs (906 cells added, 288 swept)
+   * - 13
+     - tile, top, ECO block
+     - ``4ce4599``
+     - clean make signoff with the ECO (SIGNOFF PASS, all three)
+     - +0.384 / +0.855 / +0.577
+     - 0
+     - +0.034 / +0.092 / +0.083 (fast)
+     - 0
+     - 0
+     - as runs 10 and 12 (first ECO layout)
+   * - 14
+     - tile, top, ECO block
+     - ``062cac9``
+     - release run of 1.1: clean make signoff, make handoff, ``--release``
+       on the tile and the ECO block (SIGNOFF PASS on all three, and both release runs)
+     - +0.384 / +0.855 / +0.844
+     - 0
+     - +0.034 / +0.092 / +0.097 (fast)
+     - 0
+     - 0
+     - as runs 10 and 12
 
 Each run that decided something has a record beside this table, under its
 run number: "Run 1: first placement of both levels", "Run 2: registered
@@ -200,3 +232,10 @@ repeated run 9 from the release commit and stayed on those figures. Run 11
 is a clean ``make signoff`` after the release, which added only the views'
 comparison in scan shift mode; its record is the last section of run 10's,
 and ``signoff_run11.txt`` holds its lines.
+
+"Run 12: the DAC safe word ECO on release 1.0's routed block" records the
+ECO of release 1.1, with its first layout, the layout kept and what failed
+on the way, and ``eco_dac_safe_nets.txt`` and ``eco_dac_safe_area.png``
+beside it. "Run 13: clean make signoff with the ECO" showed the ECO
+rebuilding byte for byte from a checkout. "Run 14: the release run of 1.1"
+is the release.
