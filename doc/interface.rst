@@ -650,9 +650,10 @@ can reach the register in between. If hold was in effect, the lanes keep
 the held word into the reset until the first frame that starts at edge
 a + 11 or later, and carry the word that the reset gives (0, see Timing
 seen at the ports) from that frame on. With the reset at its minimum length
-that frame starts while the reset is still asserted. While the reset's
-words fill the gather, every lane shows channel 0 and ``dac_frame`` is high
-in every cycle, so each such cycle starts a frame of its own. The live words
+that frame starts while the reset is still asserted. Once the reset's
+words have filled the gather, from edge a + 10 until the reset ends, every
+lane shows channel 0 and ``dac_frame`` is high in every cycle, so each such
+cycle starts a frame of its own. The live words
 computed before the reset, which the gather still holds for 9 cycles after
 it, never reach the bus. A write of ``DAC_SAFE`` that lands on edge a or
 earlier still decides the frames that start up to edge a + 10. If hold was
