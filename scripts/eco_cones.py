@@ -15,7 +15,6 @@ import re
 import sys
 
 SEQUENTIAL = re.compile(r"sg13g2_(s?dfrbp|s?dfrbpq|sdfbbp|dlhq|dlhr|dlhrq|dllr|dllrq|s?lgcp)_\d+$")
-TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
 # Flip-flops get their scan twin, as the scan stage of the block gives them.
 SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1"}
@@ -71,6 +70,7 @@ class Netlist:
         for port, direction in self.ports.items():
             if direction == "input":
                 self.driver[port] = ("<port>", port)
+        self.signatures = {}
 
     def is_leaf(self, name):
         cell = self.cells[name]
@@ -79,8 +79,6 @@ class Netlist:
     def signature(self, net):
         """Structural hash of the gates that drive a net, up to registers, macros and ports.
         Buffers are looked through, because synthesis places them by fanout."""
-        if not hasattr(self, "signatures"):
-            self.signatures = {}
         stack = [net]
         while stack:
             current = stack[-1]

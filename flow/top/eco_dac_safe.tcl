@@ -26,10 +26,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 file mkdir $results/reports
 
-proc microns {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -52,6 +48,16 @@ proc loads_of {net} {
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_point {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
 proc distance {a b} {
@@ -229,21 +235,16 @@ proc anchor_points {inst places} {
 # new cell settles between the pins that it joins, which puts the held state
 # and the word selects among the DAC output registers.
 proc unit_centre {pattern} {
-  set x 0
-  set y 0
-  set count 0
+  set points {}
   foreach inst [$::block getInsts] {
     if {[string match $pattern [$inst getName]] && [$inst isPlaced]} {
-      lassign [centre $inst] cx cy
-      set x [expr {$x + $cx}]
-      set y [expr {$y + $cy}]
-      incr count
+      lappend points [centre $inst]
     }
   }
-  if {$count == 0} {
+  if {[llength $points] == 0} {
     error "no placed instance matches $pattern"
   }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
+  return [mean_point $points]
 }
 
 set places [dict create]
@@ -265,13 +266,7 @@ for {set round 0} {$round < 30} {incr round} {
     if {[llength $points] == 0} {
       continue
     }
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    dict set places $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    dict set places $inst [mean_point $points]
   }
 }
 dict for {name inst} $new_insts {
@@ -432,22 +427,16 @@ proc groups_of {iterms size} {
 }
 
 proc group_centre {group} {
-  set x 0
-  set y 0
+  set points {}
   foreach iterm $group {
-    lassign [centre [$iterm getInst]] cx cy
-    set x [expr {$x + $cx}]
-    set y [expr {$y + $cy}]
+    lappend points [centre [$iterm getInst]]
   }
-  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+  return [mean_point $points]
 }
 
 # Clock
-# New sinks of a port clock join 1.0's own leaf nets, the nearest ungated
-# leaf with room under the fanout limit of 8, so that they see their
-# neighbours' latency. A new clock gate hangs one level higher, on the input
-# net of a leaf buffer, and drives its sinks through new buffers, so that its
-# flip-flops also sit at about the leaves' latency.
+# New sinks of a port clock join 1.0's own leaf nets, so that they see their
+# neighbours' latency. Which leaves may take them is set out below.
 proc gated {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[$net getBTerms] ne ""} {
@@ -607,7 +596,7 @@ foreach pair $clock_pins {
 # the register bank and one for the notch edge, in order of distance.
 set chains [dict create]
 set chain_file [open $::env(RELEASE_RESULTS)/scan_chains.txt]
-set header [gets $chain_file]
+gets $chain_file
 while {[gets $chain_file line] >= 0} {
   lassign [split $line "\t"] chain position element
   dict lappend chains $chain $element
@@ -630,14 +619,11 @@ foreach flop $new_flops {
 }
 dict for {key flops} $groups {
   # Nearest flip-flop of 1.0's chain whose successor is a flip-flop of 1.0 too
-  set x 0
-  set y 0
+  set points {}
   foreach flop $flops {
-    lassign [centre $flop] cx cy
-    set x [expr {$x + $cx}]
-    set y [expr {$y + $cy}]
+    lappend points [centre $flop]
   }
-  set place [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+  set place [mean_point $points]
   set best ""
   set best_distance ""
   for {set i 1} {$i < [llength $chain] - 1} {incr i} {
