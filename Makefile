@@ -46,7 +46,7 @@ signoff: tile-final top-gds eco-gds
 	$(SIGNOFF) run signoff/cbc_top_dac_safe.toml --out $(ECO_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks top-check top-tm2 || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory handoff-timing $(HANDOFF_BLOCK_VARS) || status=1; \
+	$(MAKE) --no-print-directory handoff-timing || status=1; \
 	exit $$status
 
 # Figures of the integration notes, from the sign-off runs and the routed layout

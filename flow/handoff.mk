@@ -6,6 +6,8 @@ include flow/stamp.mk
 handoff_default_goal := $(.DEFAULT_GOAL)
 
 HANDOFF := build/handoff
+# Release 1.1 hands over the tile and the block after the DAC safe word ECO.
+HANDOFF_BLOCK_RESULTS = $(ECO_RESULTS)
 HANDOFF_TILE := $(HANDOFF)/cbc_tile
 HANDOFF_TOP := $(HANDOFF)/cbc_top
 HANDOFF_WORK := $(HANDOFF)/work
@@ -96,33 +98,33 @@ HANDOFF_TOP_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/cbc_top_$
 HANDOFF_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/cbc_top_$(mode).sdc)
 
 $(HANDOFF_TOP)/cbc_top.gds: FORCE
-	$(call handoff_copy,$(TOP_RESULTS)/final.gds)
+	$(call handoff_copy,$(HANDOFF_BLOCK_RESULTS)/final.gds)
 
 $(HANDOFF_TOP)/cbc_top.v: FORCE
-	$(call handoff_copy,$(TOP_RESULTS)/final.v)
+	$(call handoff_copy,$(HANDOFF_BLOCK_RESULTS)/final.v)
 
 $(HANDOFF_TOP)/scan_chains.txt: FORCE
-	$(call handoff_copy,$(TOP_RESULTS)/scan_chains.txt)
+	$(call handoff_copy,$(HANDOFF_BLOCK_RESULTS)/scan_chains.txt)
 
 # Parasitics by OpenRCX on the routed DEF, as the tile's views are extracted
 $(HANDOFF_WORK)/top_extract.sha: $(HANDOFF_TILE)/cbc_tile.lef FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/final.def $(HANDOFF_TILE)/cbc_tile.lef $(HANDOFF_SRAM_LEF) flow/handoff/extract.tcl,$(HANDOFF_OPENROAD_VERSION))
+	$(call stamp,$@,$(HANDOFF_BLOCK_RESULTS)/final.def $(HANDOFF_TILE)/cbc_tile.lef $(HANDOFF_SRAM_LEF) flow/handoff/extract.tcl,$(HANDOFF_OPENROAD_VERSION))
 
 $(HANDOFF_TOP_SPEF) &: $(HANDOFF_WORK)/top_extract.sha
 	@mkdir -p $(HANDOFF_TOP)
-	EXTRACT_DESIGN=cbc_top EXTRACT_DEF=$(TOP_RESULTS)/final.def EXTRACT_LEFS="$(HANDOFF_SRAM_LEF) $(HANDOFF_TILE)/cbc_tile.lef" \
+	EXTRACT_DESIGN=cbc_top EXTRACT_DEF=$(HANDOFF_BLOCK_RESULTS)/final.def EXTRACT_LEFS="$(HANDOFF_SRAM_LEF) $(HANDOFF_TILE)/cbc_tile.lef" \
 		EXTRACT_OUT=$(HANDOFF_TOP) EXTRACT_RAW=$(HANDOFF_WORK)/cbc_top.raw.spef \
 		openroad -exit -no_init -no_splash -threads $(THREADS) flow/handoff/extract.tcl \
 		> $(HANDOFF_WORK)/top_extract.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/top_extract.log; exit 1; }
 
 $(HANDOFF_WORK)/top_constraints_%.sha: $(HANDOFF_TOP_SPEF) $(HANDOFF_TILE_LIBERTY) FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/final.odb $(HANDOFF_TOP_SPEF) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_liberty_of,$(corner))) \
+	$(call stamp,$@,$(HANDOFF_BLOCK_RESULTS)/final.odb $(HANDOFF_TOP_SPEF) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_liberty_of,$(corner))) \
 		$(TOP_SDC) $(HANDOFF_BUDGETS) $(TIMING_HOOK) flow/handoff/constraints.tcl,$(PNR_VERSION) $*)
 
 $(HANDOFF_TOP)/cbc_top_%.sdc: $(HANDOFF_WORK)/top_constraints_%.sha
 	CONSTRAINTS_DESIGN=cbc_top CONSTRAINTS_MODE=$* CONSTRAINTS_ROLE= CONSTRAINTS_SERVES="$(HANDOFF_CORNERS)" \
 		CONSTRAINTS_OUT=$@ CONSTRAINTS_LIBERTY="$(call handoff_dictionary,handoff_top_liberty_of)" \
-		CONSTRAINTS_DB=$(TOP_RESULTS)/final.odb CONSTRAINTS_SPEF=$(HANDOFF_TOP)/cbc_top_CORNER.spef CONSTRAINTS_SDC=$(TOP_SDC) \
+		CONSTRAINTS_DB=$(HANDOFF_BLOCK_RESULTS)/final.odb CONSTRAINTS_SPEF=$(HANDOFF_TOP)/cbc_top_CORNER.spef CONSTRAINTS_SDC=$(TOP_SDC) \
 		$(PNR_RUN) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/top_constraints_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/top_constraints_$*.log; rm -f $@; exit 1; }
 
@@ -147,7 +149,7 @@ $(HANDOFF_TILE)/MANIFEST.txt: $(HANDOFF_TILE_FILES) FORCE
 		$(foreach file,$(HANDOFF_TILE_SDC),--view "SDC $(subst _, ,$(patsubst cbc_tile_%.sdc,%,$(notdir $(file))))=$(file)")
 
 $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_TOP_FILES) FORCE
-	$(PYTHON) flow/handoff/manifest.py --design cbc_top --layout $(TOP_RESULTS)/final.def --out $@ \
+	$(PYTHON) flow/handoff/manifest.py --design cbc_top --layout $(HANDOFF_BLOCK_RESULTS)/final.def --out $@ \
 		$(foreach corner,$(HANDOFF_CORNERS),$(foreach file,$(call handoff_top_liberty_of,$(corner)),--liberty $(corner)=$(file)) \
 			--spef $(corner)=$(HANDOFF_TOP)/cbc_top_$(corner).spef) \
 		--note "$(HANDOFF_NOTE_RC)" \
@@ -160,11 +162,8 @@ $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_TOP_FILES) FORCE
 # The hand-off files take the stages' results by content, and are made only
 # once both levels are built, so that a hand-off is always of the layouts
 # that make signoff judges.
-# Release 1.1 hands over the tile and the block after the DAC safe word ECO.
-HANDOFF_BLOCK_VARS = TOP_RESULTS=$(ECO_RESULTS) HANDOFF_TOP_REFERENCE=$(ECO_SIGNOFF_RUN)/report.json
-
 handoff: tile-final eco-gds
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-files $(HANDOFF_BLOCK_VARS)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-files
 
 handoff-files: $(HANDOFF_TILE)/MANIFEST.txt $(HANDOFF_TOP)/MANIFEST.txt
 
@@ -175,7 +174,7 @@ handoff-files: $(HANDOFF_TILE)/MANIFEST.txt $(HANDOFF_TOP)/MANIFEST.txt
 # the clock path to a port's reference register, where OpenSTA and so the
 # sign-off do not, and it put the block's output paths up to 216 ps worse.
 HANDOFF_TILE_REFERENCE ?= build/signoff/tile_full/report.json
-HANDOFF_TOP_REFERENCE ?= build/signoff/top_full/report.json
+HANDOFF_TOP_REFERENCE ?= $(ECO_SIGNOFF_RUN)/report.json
 HANDOFF_CHECK_CORNERS := slow fast
 HANDOFF_TOLERANCE_PS := 5
 HANDOFF_TIMEOUT := 600
@@ -207,7 +206,7 @@ handoff-timing: handoff-files
 		$(call handoff_session,cbc_top,$(HANDOFF_TOP_CHECK_SDC),$(call handoff_dictionary,handoff_top_liberty_of),$(HANDOFF_SRAM_LEF) $(HANDOFF_TILE)/cbc_tile.lef,$(HANDOFF_TOP)/cbc_top.v,$(HANDOFF_TOP)/cbc_top_CORNER.spef); \
 	done; done; \
 	$(call handoff_compare,cbc_tile,$(HANDOFF_TILE_REFERENCE),$(TILE_BUILD)/final.def); \
-	$(call handoff_compare,cbc_top,$(HANDOFF_TOP_REFERENCE),$(TOP_RESULTS)/final.def); \
+	$(call handoff_compare,cbc_top,$(HANDOFF_TOP_REFERENCE),$(HANDOFF_BLOCK_RESULTS)/final.def); \
 	exit $$failed
 
 .DEFAULT_GOAL := $(handoff_default_goal)
