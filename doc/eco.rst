@@ -119,9 +119,9 @@ Sign-off
 
 ``signoff/cbc_top_dac_safe.toml`` includes the locked limits of the change
 (those of ``cbc_top``, unchanged) and the block's settings that it shares
-with ``cbc_top.toml`` (macros, modes, scan, crossings), names the patched RTL
-and bench under
-``build/``, the ECO's synthesized netlist and the ECO's layout. Its
+with ``cbc_top.toml`` (macros, modes, scan, crossings), and names the
+patched RTL and bench under ``build/``, the ECO's synthesized netlist and
+the ECO's layout. Its
 ``[frozen]`` table starts from 1.0's routed DEF and keeps ports, pins, pin
 order, outline, placement and the clock tree. Only the added flip-flops, the
 new clock gate and its clones, the buffers under them and the 1.0 gates
