@@ -43,3 +43,29 @@ runs, ran them on all three configurations, and they passed.
 The integration notes' figures were then generated from this run's block
 and tile sign-off runs and routed DEF, with the generator of commit
 ``571a8d7`` (which takes the ECO's DEF among its run's two DEF inputs).
+
+After the release
+-----------------
+
+A reread of the change merged what the two block configurations had
+copied word for word into ``signoff/cbc_top.block.toml``, gave the ECO
+script one mean-of-points procedure in place of four sums, and made the
+hand-off take the block from ``HANDOFF_BLOCK_RESULTS`` instead of
+overriding ``TOP_RESULTS`` for a sub-make. Run 15, a clean ``make signoff``
+of commit ``cead8cb`` beside the locked limits (03:00 to 03:47), gave the
+same verdicts, every own check and the hand-off timing check passed, and
+make exited 0. The three routed DEFs came out byte for byte as in run 14
+(``f191b1d9921b…``, ``933a47d45ad0…``, ``4f78cff644ce…``), and CI passed on
+the same commit in 435 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS cbc_tile: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS cbc_top: 32 passed; not applicable: frozen, rebuilt
+   SIGNOFF PASS cbc_top_dac_safe: 32 passed; not applicable: rebuilt, faults
+   PASS sign-off checks: 10 of 10
+   PASS sign-off checks: 10 of 10
+   PASS eco frozen list: the 288 swept cells are exactly those listed
+   PASS cbc_tile hand-off timing: 30 slacks compared with build/signoff/tile_full/report.json, 0 beyond 5 ps or missing
+   PASS cbc_top hand-off timing: 30 slacks compared with build/signoff/top_dac_safe_full/report.json, 0 beyond 5 ps or missing
+   make signoff exit 0 after 2762 s

@@ -216,6 +216,17 @@ repair to come. Area is standard-cell area in um2.
      - 0
      - 0
      - as runs 10 and 12
+   * - 15
+     - tile, top, ECO block
+     - ``cead8cb``
+     - clean make signoff after the reread's refactors (SIGNOFF PASS, all
+       three)
+     - +0.384 / +0.855 / +0.844
+     - 0
+     - +0.034 / +0.092 / +0.097 (fast)
+     - 0
+     - 0
+     - as run 14, DEFs byte for byte
 
 Each run that decided something has a record beside this table, under its
 run number: "Run 1: first placement of both levels", "Run 2: registered
@@ -238,4 +249,4 @@ ECO of release 1.1, with its first layout, the layout kept and what failed
 on the way, and ``eco_dac_safe_nets.txt`` and ``eco_dac_safe_area.png``
 beside it. "Run 13: clean make signoff with the ECO" showed the ECO
 rebuilding byte for byte from a checkout. "Run 14: the release run of 1.1"
-is the release.
+is the release; run 15 is in its last section.
